@@ -1,0 +1,116 @@
+hiz_unit design review
+======================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it and reported only faults that they could show with a
+failing case. Rows R1 to R8 came from that review. Row C1 came from a second
+reading of the plan. Every fix is now part of the hiz_unit specification and
+the hiz_unit interface, and any later change to the architecture is reviewed
+the same way.
+
+The tests are testbench runs, named by their plusargs, the Murphi models
+tile_link and summary_pipeline run by make model, and flow runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 35 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Quads A, X, Y and D are accepted back to back, and A and D hit block 5.
+       A's summary write and D's read fall on the same edge, and forwarding
+       from only two quads misses A, so D writes back a summary without A's
+       range and mask and later quads are culled wrongly.
+     - serious
+     - The read is sampled at the end of cycle k + 2 and the write made at
+       k + 5. The merge forwards from the merge register and two history
+       registers, which cover the three previous quads, matched on pair and
+       block with the youngest first, and the loop starts and ends at flops.
+     - test=forward, Murphi model summary_pipeline
+   * - R2
+     - With a four-entry queue and quad_in_ready taken from the queue state,
+       eleven back-to-back tested quads overflow the queue. With four credits
+       instead, rejected quads are accepted at only four in five cycles.
+     - serious
+     - quad_in_ready is a registered credit, and the queue has as many
+       entries as the credit loop is long, six with the revised stages, as
+       derived in the specification. Latency is judged on uncontended quads.
+     - test=workload (throughput_pct and latency_cycles), test=bursts
+   * - R3
+     - Tile A closes with store and tile B opens with clear in the next
+       cycle. Clearing the one bank valid vector sends A's written depths out
+       as the clear depth, B's writes overtake the drain, and B's pair still
+       holds an older tile's summaries, so a visible quad of B is culled.
+     - serious
+     - Each summary pair has its own block-valid vector and latched clear
+       depth, and the banks have their own latched clear depth. The new
+       tile's bank accesses wait until the streamer has read the previous
+       tile's depth.
+     - test=tiles, Murphi model tile_link
+   * - R4
+     - A quad merged under LESS waits in the queue while FUNC is written to
+       GREATER. Its lanes write nothing, the summary claims 0.3 over a
+       sample at 0.5, and a later LESS quad is culled. An APB reset alone
+       also restored an APB-side copy of FUNC while the core kept the old
+       one, and the clear depth was read at use.
+     - serious
+     - FUNC is one register in the core domain, reset by core_rst_n and
+       reached over the crossing handshake. Each quad carries its function
+       from cycle 1 to the lanes, and the clear depth is latched at each tile
+       open.
+     - test=registers, test=apb_reset
+   * - R5
+     - A four-level 32-bit compare-and-select tree at about 310 ps a level
+       needs about 1,430 ps with clock-to-output, masking, setup and derate,
+       against 970 ps.
+     - serious
+     - The range is formed over two cycles (16 to 4, then 4 to 1), the
+       summary read moves one cycle later, and the latency becomes 9 cycles
+       (10 with LANES = 8).
+     - placed timing at SS in the trial netlist
+   * - R6
+     - Four banks of 16.72 um and two channels of 25 um need 116.9 um, not
+       the 95 um given. The 84 um banks and a 20 um strip filled 104 of
+       105 um, and the register-file group overlapped the strip.
+     - serious
+     - The bank region is about 120 um wide and the other regions narrower,
+       the register files sit at y 30 to 86, and the floorplan script states
+       the halo above the banks.
+     - trial floorplan and placement, legal, with the floorplan check
+   * - R7
+     - core_rst_n alone cuts a store after 200 depth beats. The memory
+       system, which is not reset, takes the next reload request as beat 201
+       and never answers.
+     - serious
+     - core_rst_n is the shader core's reset. The quad source, the result
+       sink and the tile memory system are reset with it and drop any partial
+       packet, as the hiz_unit interface (Resets) and the hiz_unit integration
+       notes state.
+     - test=core_reset
+   * - R8
+     - core_rst_n falls 200 ps before an edge while quad_in_valid and
+       quad_in_ready are high. The registered ready, with its synchronous
+       reset, stays high to the edge, so the source counts a quad that the
+       reset then clears. The other readies and valids and apb_pready behave
+       the same way.
+     - serious
+     - Every ready and valid output is gated by its domain's reset
+       synchronizer output, which asserts asynchronously.
+     - test=core_reset, test=apb_reset, test=both_resets
+   * - C1
+     - Tile A is draining when tile B opens with clear, and B's pair latches
+       CLEAR_DEPTH (1.0). If the banks took their clear depth from the live
+       register when A's depth has been read, over 500 cycles later, a legal
+       write of 0.0 for a later tile would give B's banks 0.0, and a LESS
+       quad at 0.5 in B would pass the summary but fail in the lanes.
+     - serious
+     - The banks load their clear depth from the value latched by the new
+       tile's summary pair at its open, carried with the tile open command
+       through the queue, never from the live register.
+     - test=tiles (a CLEAR_DEPTH write during a drain), Murphi model
+       tile_link

@@ -1,0 +1,765 @@
+hiz_unit specification
+======================
+
+The hiz_unit is the hierarchical-depth and coverage summary unit of one
+shader core in a tile-based GPU. It holds the depth of one 32 x 32-pixel tile
+at 4x multisampling in four single-port depth banks, and keeps a conservative
+summary of each of the tile's 64 blocks of 4 x 4 pixels in two small
+two-port register files. Every quad is first tested against its block's
+summary. A quad that the summary proves hidden is rejected in one cycle, and
+every other quad is tested sample by sample in the depth lanes, which write
+the samples that pass back to the banks. A tile streamer stores a finished
+tile on a 256-bit link and reloads it when the tile resumes.
+
+The unit runs at 1.0 GHz at the ASAP7 slow corner (SS, 0.63 V, 100 C). It is
+implemented as one flat level of about 50,000 placed cells and eight SRAM
+macros, so sign-off has a single configuration, hiz_unit. A cut through the
+datapath would put a 512-bit depth bus on a partition edge with less than a
+nanosecond of budget, and a flat run to GDS takes about two hours on eight
+cores (estimate), so we keep it flat.
+
+Everything seen at the ports and registers, including packet formats, the
+merge rule, the compare functions and the resets, is fixed in the hiz_unit
+interface, and this document does not repeat it. It explains how the design
+meets that contract and derives its sizes and margins.
+
+Operation
+---------
+
+The unit has a front end that takes one quad in every cycle and a back end
+whose rate is the stated cost of each quad: one cycle for a rejected quad and
+32/LANES cycles for a tested one. A queue decouples the two.
+
+The front end registers the quad, forms the minimum and maximum of its
+covered sample depths as 20-bit codes (qlo and qhi), reads the block's
+summary, tests the quad against it and merges the quad into it. Both the test
+and the update happen before the lanes run. After a quad under LESS, LEQUAL
+or ALWAYS, every covered sample holds a depth no greater than the quad's own
+maximum, and under the other functions we widen the block's range to the
+quad's. The summary can therefore be updated from the quad's range and
+coverage alone, and the front end stays in program order.
+
+The back end reads the quad's four bank words, compares each covered sample
+in the lanes, writes the new word and sends the pass mask to the east port.
+A rejected quad passes the back end in one cycle with no bank access, and
+results leave in the order of acceptance.
+
+Each quad carries the FUNC value taken at its acceptance from cycle 1 to the
+lanes, so the merge and the lanes always judge it by the same function. A
+write of FUNC applies from the first quad accepted after the write reaches
+the core.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Module
+     - Work
+   * - hiz_unit
+     - top level, wiring only
+   * - quad_input
+     - west port register, depth normalization and command decode
+   * - depth_range
+     - minimum and maximum over the covered samples, in two stages
+   * - block_test
+     - hierarchical test, summary merge and forwarding
+   * - quad_queue
+     - six-entry queue between front end and back end, with the credit
+       counter behind quad_in_ready
+   * - depth_lanes
+     - LANES per-sample compares, the write bypass and the write word
+   * - depth_banks
+     - four sram_256x128 wrappers, the bank valid vector and clear depth, and
+       the port select between lanes and streamer
+   * - summary_store
+     - four regfile_64x64 wrappers as two pairs, with their block-valid
+       vectors and clear depths
+   * - tile_streamer
+     - tile open and close, store and reload on the north link, lazy clear
+   * - result_output
+     - east port register
+   * - apb_registers
+     - APB slave, FUNC, CLEAR_DEPTH, STATUS, counters and the crossing
+       handshake
+   * - clock_gate, sync_bit, reset_sync
+     - wrappers around the ICG cells and the two-flop synchronizers
+   * - sram_256x128, regfile_64x64
+     - wrappers around fakeram_256x128 and fakeregfile_64x64
+
+Pipeline
+--------
+
+The quad's acceptance at the west port is cycle 0. The table follows one
+uncontended quad, that is one that finds the queue empty, the banks free to
+take its read in the next cycle and the output ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 15 65
+
+   * - LANES = 16
+     - LANES = 8
+     - Stage
+     - Work
+   * - 1
+     - 1
+     - input
+     - The west port register holds the quad and its FUNC value. The quad
+       index, block index and summary pair are decoded.
+   * - 2
+     - 2
+     - range 1
+     - Minimum and maximum over the covered samples, 16 to 4. The register
+       file samples the summary read address at the end of the cycle.
+   * - 3
+     - 3
+     - range 2
+     - Minimum and maximum, 4 to 1, giving qlo and qhi. The summary word and
+       its block-valid bit return and are registered.
+   * - 4
+     - 4
+     - test and merge
+     - The registered or forwarded summary is tested against qlo and qhi,
+       and the block's new summary is registered in the merge register.
+   * - 5
+     - 5
+     - queue
+     - The merge register writes the summary memory. The quad enters the
+       queue, or passes straight through when the queue is empty.
+   * - 6
+     - 6
+     - bank read
+     - A tested quad presents its quad index to the four banks.
+   * - 7
+     - 7 and 8
+     - lanes
+     - The lanes compare every covered sample with the bank word, the bypass
+       word or the clear depth, and form the write word and the pass mask.
+   * - 8
+     - 9
+     - bank write
+     - The write word is presented to the banks and the result is
+       registered.
+   * - 9
+     - 10
+     - output
+     - The east port register holds the result and res_out_valid is high.
+
+The uncontended latency is therefore 9 cycles with LANES = 16 and 10 with
+LANES = 8. The specification's limit is 12, which leaves three cycles of
+margin (two with LANES = 8). Neither the latency nor the summary loop can
+take another stage, because the shader dispatcher fixes the first and the
+second must accept a same-block quad in every cycle.
+
+Summary loop
+~~~~~~~~~~~~
+
+The merge of cycle 4 reads the summary that the previous quad left in the
+merge register, so the loop from the merge register back to itself must
+close in one cycle. It starts and ends at flops. The register file's
+clock-to-output lies outside it, because the summary word is registered at
+the end of cycle 3, and the forwarding matches are computed in cycle 3 from
+registered pair and block numbers. What remains on the loop is a 4:1
+forwarding select, one level of 20-bit compares and the select of the new
+summary word.
+
+We keep only one compare level on the loop by splitting the bound. The
+upper bound zhi is pmax, zmax or their maximum depending on the mask, so a
+test such as qlo >= zhi is formed as parallel compares of qlo with zmax and
+with pmax, combined with the two mask flags (all covered bits set, none set).
+The merge compares (min with zmin, max with pmax and zmax) run in parallel
+with the test, and the full-mask check is a 64-bit AND of mask | C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Summary loop at SS (estimate)
+     - ps
+   * - clock-to-output of the merge register
+     - 55
+   * - forwarding select, 4:1 over 124 bits
+     - 60
+   * - 20-bit compare level with the mask flags
+     - 310
+   * - reject and full-mask combine
+     - 50
+   * - select of the new word, with its 124-bit fanout
+     - 80
+   * - setup
+     - 20
+   * - 5% derate on the above
+     - 30
+   * - total, against 970 ps (period less 30 ps uncertainty)
+     - 605
+
+The 310 ps is the figure for a 32-bit compare-and-select level, so it is
+pessimistic for 20 bits. The loop is confirmed in placed timing at SS in the
+trial netlist.
+
+Forwarding
+~~~~~~~~~~
+
+A quad accepted in cycle k samples its read address at the end of cycle
+k + 2 and its summary is written at the end of cycle k + 5. A quad j is
+therefore in the memory when quad k reads only if j + 5 < k + 2, that is
+j <= k - 4. Quads k - 1 and k - 2 have not written yet, and quad k - 3 writes
+on the same edge as quad k reads. The macro model returns the old word in
+that case and the RTL never depends on it, so three previous quads can be
+missing from the memory.
+
+At quad k's merge in cycle k + 4, those three quads sit in the merge register
+(k - 1) and two history registers (k - 2 and k - 3). The merge takes the
+block's summary from the youngest of them that matches on pair and block, or
+else from the memory. The youngest wins because each merged summary already
+includes every older one. The pair is part of the match because the two pairs
+swap roles at a tile open while quads of the old tile are still in the front
+end, so block 5 of the old tile must never forward into block 5 of the new
+one. The block-valid bit is forwarded with the word, so a forwarded summary
+overrides a block that still reads as clear.
+
+For example, quads A, X, Y and D are accepted in cycles 0 to 3, and A and D hit
+block 5 of the same pair. At D's merge in cycle 7, A's summary is in the
+second history register and is taken, because X and Y do not match.
+
+A rejected quad leaves the summary unchanged. Its merge register holds the
+summary it read, which is still the latest one and is safe to forward.
+
+Credit loop and queue depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+quad_in_ready is a registered credit, so it never depends on the queue in
+the same cycle and the west port budget is kept. Every accepted quad or tile
+command takes a credit at acceptance in cycle 0. It reaches the queue in
+cycle 5 and leaves it at the end of cycle 5 at the earliest, which returns
+the credit to the counter at that edge. The registered ready can use the
+returned credit from cycle 6. One credit therefore serves one acceptance
+every six cycles, so six credits are needed for an acceptance in every
+cycle.
+
+A quad holding a credit is in stages 1 to 4 or in the queue. When the back
+end stalls, all six credited quads can end up in the queue, so the queue has
+six entries and can never overflow. With fewer credits the front end starves
+on rejected quads. For example, with four credits it accepts four quads in
+every six cycles, a throughput of 67%.
+
+Each queue entry holds the quad's payload (depth, coverage, position, FUNC),
+its test result, and for a tile command its fields and the clear depth that
+its pair latched at the open.
+
+Back-end schedule
+~~~~~~~~~~~~~~~~~
+
+The banks are single-port macros with no write mask, so every tested quad
+reads all four words once and writes all four back once. The lanes form the
+full write word, taking the quad's depth where a covered sample passed and
+the old word elsewhere.
+
+With LANES = 16 the read is in cycle r, the lanes in r + 1 and the write in
+r + 2. A tested quad starts its read only in a cycle in which no write lands.
+The bank port is the bound, since a read and a write per quad make 2
+cycles, which is the stated cost of 32/16. The write lands at an even
+distance from the read, so tested quads pair up. For a run of tested quads
+A, B, C and D the reads fall in cycles 0, 1, 4 and 5 and the writes in 2, 3,
+6 and 7. B reads
+in cycle 1 before A's write of cycle 2, so when both hit the same quad index
+the one-entry bypass hands B's lanes A's write word instead of the stale bank
+word. One entry is enough, because at most one write is pending between a
+read and its lanes.
+
+With LANES = 8 the lanes need two cycles for the 16 samples, and the write
+lands three cycles after the read. We keep one tested quad in the back end at
+a time, and its read, two lane cycles and write take 4 cycles, which is the
+stated cost of 32/8. The next read follows the write, so the bypass is not
+used in this build.
+
+A rejected quad takes one back-end slot with no bank access and moves through
+the back-end stages behind the quad ahead of it, so results stay in order.
+Mixed streams keep the exact cost. For example, with LANES = 16 the sequence
+tested, rejected, tested, tested starts in cycles 0, 1, 3 and 4 (the write of
+the first quad blocks cycle 2), and the next quad starts in cycle 7, seven
+cycles for a stated cost of 2 + 1 + 2 + 2.
+
+A tested quad that arrives two cycles after another tested quad finds its
+read cycle taken by that quad's write and waits one cycle, even with an
+empty queue. Such a quad is contended in the sense of the pipeline table
+above, and its latency is 10, or 11 when two writes are pending. With
+LANES = 8 a tested quad accepted one cycle after another tested quad waits
+for the whole four-cycle slot and sees a latency of 13. Both cases are
+contention for the back end, so these quads do not count as uncontended in
+the latency figure.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 14 23 23
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Use
+     - Word layout
+   * - u_bank0 to u_bank3
+     - fakeram_256x128, single port
+     - 16.72 x 84.0
+     - bank b holds pixel b of every quad of the tile, at address = quad
+       index (0 to 255)
+     - 128 bits, sample s at [32 x s +: 32]
+   * - u_summary_range0, u_summary_range1
+     - fakeregfile_64x64, one read and one write port
+     - 8.36 x 28.0
+     - zmin, zmax and pmax of each block, at address = block index
+     - [19:0] zmin, [39:20] zmax, [59:40] pmax, [63:60] 0
+   * - u_summary_mask0, u_summary_mask1
+     - fakeregfile_64x64
+     - 8.36 x 28.0
+     - partial-layer mask of each block
+     - bit 16 x q + i, as in the hiz_unit interface, Tiles, quads and samples
+
+The four banks hold 4 x 256 x 128 = 131,072 bits, exactly the tile's 4,096
+samples of 32 bits. The macro area is 4 x 1,404.5 + 4 x 234.1 =
+6,554 um2. The range and mask words have the layout of a summary beat of the
+store packet, so the streamer moves them without reordering.
+
+The kit's model of the register file has other ports, so the project keeps
+its own behavioural model of both macros. A read of the address being written
+returns the old word, and the RTL never depends on it. Both macros have a
+typical view only (218 ps clock-to-output, 50 ps setup and hold), so every
+timing figure that involves a macro is an estimate.
+
+Summary pairs
+~~~~~~~~~~~~~
+
+Pair 0 is u_summary_range0 with u_summary_mask0, and pair 1 the other two.
+One pair serves the active tile and the other the tile that is draining or
+reloading, and they swap roles at each tile open. A tile open waits for a
+free pair.
+
+Each pair has a 64-bit block-valid vector and a clear depth, latched as the
+normalized CLEAR_DEPTH value at the open of its tile. A block whose valid bit
+is clear reads as the clear summary of that depth (zmin = floor(c),
+zmax = pmax = ceil(c), empty mask), so opening a tile with clear costs one
+cycle instead of 64 writes. The first write of a block sets its bit. A
+reload writes all 64 blocks and sets every bit. The streamer drains a pair
+with that pair's own vector and clear depth, so a write of CLEAR_DEPTH after
+the open never reaches a tile already open or draining.
+
+The banks have one 256-bit valid vector and their own clear depth, and an
+address whose bit is clear reads as that depth. The banks load it from the
+value that the new tile's pair latched at its open, carried with the tile
+open command through the queue. They never load it from the live register,
+because the banks change owner hundreds of cycles after the open and
+CLEAR_DEPTH may have been written for a later tile in the meantime.
+
+Bank ownership between tiles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The banks hold one tile. When tile A closes with store while tile B opens,
+the banks stay A's until the streamer has read A's last depth word. B's bank
+accesses wait until then: its tested quads, the clearing of the valid vector
+with the load of B's clear depth, and for a resumed tile every reload write.
+B's rejected quads go on, until the first tested quad of B, since results
+leave in order. The tile open command itself passes the back end at once and
+leaves the new clear depth pending, so it does not block those rejected
+quads. A tile closed with discard releases the banks at once.
+
+The store packet is 545 beats: the header, 32 summary beats and 512 depth
+beats. Each bank address gives 4 x 128 = 512 bits, two beats, so the
+streamer reads the banks once every two beats and the last address is read
+for beats 543 and 544. With tile_out_ready high, a tested quad of B therefore
+waits up to about 550 cycles after the close. The streamer's bank reads share
+the banks' pins with the lanes through the port select in depth_banks, and
+they never meet, because the lanes of the new tile do not touch the banks
+during the drain.
+
+On a resume the reload request leaves on tile_out after any store packet
+ahead of it. The 32 summary beats go into the reloading pair while
+quad_in_ready is low, and the 512 depth beats are written to the banks one
+address every two beats, as they arrive and without normalization.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Clock
+     - func
+     - shift
+     - Registers
+   * - core_clk
+     - 1.0 ns
+     - 10 ns
+     - pipeline, queue, memories, streamer, FUNC, CLEAR_DEPTH, STATUS and
+       counters
+   * - apb_clk
+     - 10 ns, asynchronous to core_clk
+     - 10 ns
+     - APB slave and its side of the crossing handshake
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - Mode
+     - scan_en
+     - test_mode
+     - Use
+   * - func
+     - 0
+     - 0
+     - functional operation, setup at SS and hold at SS and FF
+   * - shift
+     - 1
+     - 1
+     - scan shift with each clock at 100 MHz from its own pin
+
+Uncertainty is 30 ps for setup and 8 ps for hold in both modes. Cells are
+derated by 5%, and the macros by 10% because they have a typical view only.
+Each mode has its own SDC, arranged by clock and then by interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 20 50
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - Clears
+   * - core_rst_n
+     - core_clk
+     - 60 ns (6 apb_clk periods)
+     - valid bits, state machines, pointers, credits, counters, FUNC and
+       CLEAR_DEPTH
+   * - apb_rst_n
+     - apb_clk
+     - 60 ns (6 apb_clk periods)
+     - the APB slave and its side of the handshake
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. The synchronizers are the only flops with an
+asynchronous reset, because no ASAP7 scan flop has a reset pin. Every other
+control flop has a synchronous reset, and the datapath registers have none.
+Every ready and valid output is gated by its domain's synchronizer output, so
+it falls as soon as the reset asserts, not at the next edge. In test_mode the
+synchronizers are bypassed and the tester drives both resets directly. What
+each reset does at the ports is given in the hiz_unit interface, Resets.
+
+The minimum length covers the synchronizer and a handshake in flight. The
+synchronizer needs 2 cycles of its clock, and a request already launched
+needs about 3 apb_clk and 3 core_clk cycles to be acknowledged and to clear,
+which is about 5.3 apb_clk periods, rounded up to 6.
+
+Register writes enter the core, and counter snapshots leave it, through one
+request and acknowledge handshake with two-flop synchronizers. FUNC and
+CLEAR_DEPTH live in the core domain and are reset by core_rst_n, so there is
+no second copy for an APB reset to disturb. Each crossing is bounded by
+set_max_delay of one core period with set_false_path -hold. The handshake
+holds the data stable for several cycles before it is sampled, so the hold
+check has no meaning there, and the bound keeps the data ahead of the
+synchronized request.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates (ICG cells, behind clock_gate) sit on the wide registers: the
+payload registers of stages 1 to 4, one gate for each queue entry, enabled
+when the entry is written, the lanes' write word, and the streamer's link
+data registers. Their SE pins take scan_en, so every gated register shifts
+in shift mode.
+
+The core clock enters at the middle of the south edge and is built as one
+tree for flops and macros. The macros' clock pins are hung on the register
+tree after CTS.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle of about 210 x 105 um (provisional, see
+Outline below), long side west to east, and data flows from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 17 65
+
+   * - Region
+     - x (um)
+     - Contents
+   * - input
+     - 0 to 35
+     - west port register, normalization, depth range tree
+   * - summary
+     - 35 to 65
+     - the four register files as a 2 x 2 group (16.72 x 56 um) at y 30 to
+       86, block test, merge and forwarding, the queue
+   * - banks
+     - 65 to 185
+     - bank0 (MY) and bank1 (R0) facing channel A, bank2 (MY) and bank3 (R0)
+       facing channel B, all flush with the south edge
+   * - north strip
+     - 65 to 185
+     - above the banks: tile streamer and link registers
+   * - output
+     - 185 to 210
+     - result register, APB registers and counters
+
+Both macros have all signal pins on their west edge on M4. Within the bank
+region, from west to east, we place bank0, channel A, bank1, bank2, channel B
+and bank3. Bank0 is mirrored so that its pins face east into channel A, and
+bank1 faces west into it, and the same holds for bank2 and bank3 around
+channel B. Each channel holds the lanes and port selects of its two banks,
+so every bank pin faces its own logic. Bank1 and bank2 stand back to back
+with a placement blockage between them. In the register-file group the
+west column is R0 and the east column MY, so both pin edges face logic.
+
+The bank region takes 4 x 16.72 + 2 x 25 = 116.9 um, so we give it 120 um,
+and the remaining 3 um go to the blockage between bank1 and bank2 and to the
+edges. The banks are 84 um tall in a core of about 105 um, which leaves a
+north strip of 105 - 84 = 21 um over the bank region, less the halo above the
+banks, which the floorplan script states. The strip is about
+120 x 21 = 2,520 um2 less the halo, and holds the streamer with its 256-bit
+link registers, next to the north pins.
+
+The queue's payload is the largest single group of flops (about 3,300, see
+Expected sizes) and is not tied to a macro, so placement may spread it from
+the summary region into the input region.
+
+Quad bus over the banks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The quad bus of about 540 bits (512 depth, 16 coverage, position, command and
+handshake) crosses the block from the input region to the two channels. Over
+the banks, M1 to M4 are blocked by the macros, M5 and M7 are vertical, and M8
+carries power, so M6 is the only horizontal layer left. An M6 track has a
+pitch of 0.064 um, so a bank of 84.0 um has 84.0 / 0.064 = 1,312 tracks
+across it. All 540 bits cross bank0 to reach both channels, and they take
+540 / 1,312 = 41% of those tracks. Only the half for channel B (about 270
+bits) crosses bank1 and bank2. The rest of the M6 tracks are left for the via
+stacks of the power grid and for the result and control wires. The grid has
+no M6 straps for that reason.
+
+The pins are placed by script from the port table of the hiz_unit
+interface. The 539 quad input pins are centred on the west edge on M4 and
+M6, the result pins are on the east edge, the tile link is on the north edge
+above the strip, and APB, clocks, resets and scan are on the south edge, with
+core_clk at the middle.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails on the row boundaries (each net every
+0.54 um), M5 straps across the core, and a mesh of M8 horizontal and M9
+vertical straps on top. The M5 straps reach the rails through stacked vias
+and reach the macros' supply pins, which are horizontal M4 stripes across
+the full macro width. The M8 and M9 mesh connects to M5 through via stacks.
+M6 and M7 carry no power, so they stay free for signals. The block is fed on
+M9 at the feed points stated in the integration notes.
+
+IR-drop budget
+~~~~~~~~~~~~~~
+
+Static drop is held to 3% per rail at the typical corner, 0.7 V x 3% = 21 mV
+on VDD and 21 mV on VSS, measured from the block's own M9 feed points. Any
+drop in the chip's grid above the block adds to it and is the chip's share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Load at 1 GHz
+     - Power (mW)
+     - Current at 0.7 V (mA)
+   * - four fakeram_256x128 at 6 mW
+     - 24
+     - 34.3
+   * - four fakeregfile_64x64 at 2 mW
+     - 8
+     - 11.4
+   * - standard cells (estimate)
+     - 20 to 40
+     - 29 to 57
+   * - total
+     - 52 to 72
+     - 74 to 103
+
+The densest loads are the register-file group, 11.4 mA on 936 um2 (about
+12 uA/um2), and the banks, 8.6 mA on 1,404 um2 each (about 6 uA/um2),
+against about 2 to 4 uA/um2 for the logic (estimate). The M5 strap pitch over
+the macros is set by these figures, and the IR check at the typical corner
+gives the measured drop.
+
+Timing budgets
+--------------
+
+All paths are budgeted against 1,000 - 30 = 970 ps at SS.
+
+Range tree
+~~~~~~~~~~
+
+One 32-bit compare-and-select level costs about 310 ps at SS (estimate). A
+tree over 16 samples has four levels, 1,240 ps, and with the clock-to-output,
+the coverage masking, the setup and the 5% derate it comes to about 1,430 ps,
+well over 970 ps. We split it into two stages of two levels each. Range 1
+costs about 55 (clock-to-output) + 80 (normalization) + 50 (masking) +
+620 + 20 (setup) = 825 ps, or about 865 ps with derate, which leaves about
+105 ps. Range 2 costs about 55 + 620 + 20 = 695 ps, plus the 20-bit
+increment that forms ceil() (about 100 ps), about 835 ps with derate. These
+are estimates. If range 1 falls short, the normalization can move in front
+of the west port register, where the input budget leaves room (below), and
+if range 2 falls short, floor() and ceil() can be formed per sample before
+the tree, since both are monotonic.
+
+Memory paths
+~~~~~~~~~~~~
+
+A bank read presents its address from a register in cycle 6 (setup 50 ps,
+55 ps with the macro derate). In cycle 7 the lanes see the word 218 ps after
+the edge (240 ps with derate), then the bypass select, one 32-bit compare and
+the write-word select, which is about 240 + 40 + 310 + 50 + 20 = 660 ps
+(estimate). The macros' inputs need 50 ps of hold, so hold buffers are
+expected on the macro input pins, which number about 140 on each bank and
+each register file.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each interface's budget is taken outside the block, both ways, and the block
+keeps the rest of the period less the uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Interface
+     - Budget outside
+     - Left inside
+     - Inside the block
+   * - quad input, west
+     - 450 ps
+     - 520 ps
+     - pin to the west port register, and quad_in_ready from the credit
+       register
+   * - result output, east
+     - 500 ps
+     - 470 ps
+     - east port register to the pins, and res_out_ready to its register
+   * - tile store and reload, north
+     - 550 ps
+     - 420 ps
+     - link registers in the north strip to and from the pins
+   * - APB, south
+     - 4 ns
+     - 5.97 ns
+     - APB slave on apb_clk
+   * - every port in shift
+     - 4 ns
+     - 5.97 ns
+     - scan_in to the first flop of a chain, last flop to scan_out
+
+Every core port meets a register with no logic in between, except for the
+normalization if it moves to the west input. An output path also carries
+the clock insertion delay of its register. With an insertion delay of about
+200 ps (estimate, to be measured after CTS) and 55 ps clock-to-output, the
+north link keeps 420 - 200 - 55 = 165 ps for its wire, so its registers must
+sit in the strip right under the pins. On inputs the same delay works against
+hold, since the input budget has a minimum of 0 ns, so the 539 west inputs
+and the 258 tile_in inputs need hold buffering.
+
+Stage margins
+~~~~~~~~~~~~~
+
+The flow must show a worst setup slack of 10% of the period after placement
+(100 ps), 6% after CTS (60 ps) and 3% after global route (30 ps), and a
+pre-route estimated delay within 5% of extracted delay on the 500 worst
+endpoints. The estimates above leave about 105 ps on range 1, which is the
+thinnest path, so it is watched first in the trial netlist.
+
+Outline
+-------
+
+The outline follows from the cell and macro area at the starting utilization
+of 52%, counting cells and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - um2
+   * - macros, 4 x 1,404.5 + 4 x 234.1
+     - 6,554
+   * - standard cells (estimate)
+     - 4,500 to 6,000
+   * - core at 52%, (6,554 + 4,500 to 6,000) / 0.52
+     - 21,260 to 24,140
+   * - core at a cell area of 5,000 um2
+     - 22,220
+
+A 2:1 core of 22,220 um2 is 210.8 x 105.4 um, so we start at about
+210 x 105 um. The outline is provisional until the trial synthesis gives the
+cell area. The flop count under Expected sizes puts the cell area toward the
+upper end of the range. At 6,000 um2 the core would grow to about
+220 x 110 um, and the bank region and north strip would grow with it.
+
+Expected sizes
+--------------
+
+All figures in this section are estimates, to be replaced by the figures of
+the trial synthesis and the placed runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Flops by group (estimate)
+     - Flops
+   * - stage 1, payload of about 545 bits
+     - 545
+   * - stage 2, payload and eight 30-bit partial minima and maxima
+     - 785
+   * - stage 3, payload, qlo, qhi and the 128-bit summary word
+     - 720
+   * - stage 4, payload, merge register and two history registers
+     - 930
+   * - queue, six entries of about 550 bits
+     - 3,300
+   * - lanes, read stage and write word (the bypass entry)
+     - 1,090
+   * - streamer, link registers and drain buffer
+     - 800
+   * - valid vectors and clear depths of pairs and banks
+     - 480
+   * - registers, counters, handshake and output
+     - 380
+   * - total
+     - about 9,000
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Estimate
+   * - flops
+     - about 9,000, 3,300 um2 as SDFHx1 scan flops
+   * - placed cells, LANES = 16, hold buffers and the six-entry queue
+       included
+     - 38,000 to 50,000
+   * - standard-cell area
+     - 4,500 to 6,000 um2
+   * - macro area
+     - 6,554 um2
+   * - core at 52%
+     - about 22,000 um2
+   * - power at 1 GHz
+     - 32 mW in macros and 20 to 40 mW in logic
+
+Most of the flops carry the 512-bit depth through stages 1 to 4 and the
+queue. The logic power will be measured from the workload run's activity on
+the final netlist.
