@@ -425,9 +425,11 @@ after a resume until the 32 summary beats of the reload have been taken.
 
 The depth banks hold one tile. A tested quad of a new tile waits until the
 previous tile's depth has been read for its store packet, and for a resumed
-tile until all of its depth beats have been taken. The depth of a stored tile
-is read at one bank address every two beats, so with tile_out_ready high a
-tested quad waits up to about 550 cycles after the close. Rejected quads of
+tile until all of its depth beats have been taken. The 32 summary beats of a
+store packet take two cycles each, because each summary memory has one read
+port, and the depth is then read at one bank address every two beats, so with
+tile_out_ready high a tested quad waits up to about 590 cycles after the
+close. Rejected quads of
 the new tile go on during that time, until the first tested quad, since
 results leave in order.
 
@@ -529,6 +531,7 @@ must not depend on their number.
      - RO
      - 0
      - [0] tile open, [1] store packet in progress, [2] reload in progress
+       (bit 0 may read either value while a tile open waits)
    * - 0x0C
      - COUNTER_CLEAR
      - WO
