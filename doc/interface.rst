@@ -413,8 +413,11 @@ results). With store, the unit sends the tile's
 packet on tile_out. With discard, the tile is lost.
 
 The unit has two summary pairs, so a tile can be opened while the previous
-one is still being stored. A tile open waits until a pair is free, that is
-until the store packet of the tile before the previous one has been sent.
+one is still being stored. The pairs alternate: a tile open always takes the
+pair that the previous tile did not use, and waits until that pair is free,
+that is until the store packet of the tile before the previous one has been
+sent. This holds after a discard too, so an open after a discard may wait for
+an older store.
 
 Cost and order of commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -423,9 +426,12 @@ After any tile command is accepted, quad_in_ready is low for at least one
 cycle. After a tile open it stays low until a summary pair is free, and
 after a resume until the 32 summary beats of the reload have been taken.
 
-The depth banks hold one tile. A tested quad of a new tile waits until the
-previous tile's depth has been read for its store packet, and for a resumed
-tile until all of its depth beats have been taken. The 32 summary beats of a
+The depth banks hold one tile, and pass to a new tile only after every quad
+of the previous tile has been handled. A tested quad of a new tile waits
+until the previous tile's depth has been read for its store packet, and for a
+resumed tile until all of its depth beats have been taken. The close of a
+resumed tile waits until its reload has taken the last depth beat, so a
+store packet never carries a half-reloaded tile. The 32 summary beats of a
 store packet take two cycles each, because each summary memory has one read
 port, and the depth is then read at one bank address every two beats, so with
 tile_out_ready high a tested quad waits up to about 590 cycles after the
