@@ -369,8 +369,8 @@ quad's, and the mask is kept:
 * mask' = mask
 
 For example, a block at the clear depth 1.0 (zmin = zmax = pmax = 0xFE000,
-empty mask) that takes four LESS quads at 0.5 (code 0x7E000) covering all 64
-samples ends with zmin = 0x7E000, zmax = pmax = 0x7E000 and an empty mask,
+empty mask) that takes four LESS quads at 0.5 (code 0xFC000) covering all 64
+samples ends with zmin = 0xFC000, zmax = pmax = 0xFC000 and an empty mask,
 so that a later LESS quad at 0.75 is culled.
 
 A block that has not been written since its tile was opened with clear reads
