@@ -1,0 +1,158 @@
+# Clock tree synthesis, then setup and hold repair against the built tree
+
+set stage_input $::env(BUILD_DIR)/3_3_repair.odb
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+
+# Clock wires
+# The tree's trunks are estimated on M5 (19 ohm/um) rather than the kit's 51 ohm/um average.
+set_wire_rc -clock -layer M5
+
+# Macro clock pins
+# The tree builder puts the SRAMs on a macro tree of their own, clocked well before the flops.
+# Their clock pins are taken off the clock net here and hung on the register tree once it is
+# built. The registers on the same net are kept, to find that net's leaves afterwards.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            set registers {}
+            foreach sink [$net getITerms] {
+                set master [[$sink getInst] getMaster]
+                if {[$sink isInputSignal] && [$master isSequential] && ![$master isBlock]
+                    && ![string match ICG* [$master getName]]} {
+                    lappend registers $sink
+                }
+            }
+            lappend macro_clock_pins [list $iterm $registers]
+            $iterm disconnect
+        }
+    }
+}
+utl::info FLW 20 "[llength $macro_clock_pins] macro clock pins taken off the clock nets"
+
+# Tree
+# Each gated net spans most of the core. With the default clusters (20 sinks, 50 um) its last
+# branch drove 14 leaf buffers over about 450 um of wire, and the far leaves came 100 ps late
+# at SS. Smaller clusters and a buffer every 40 um keep the branches short. The root nets get no
+# non-default rule, since repair after the tree can stop on them (ODB-0445).
+set root_buffer [lsearch -inline $clock_buffers BUFx12_*]
+clock_tree_synthesis \
+    -buf_list $clock_buffers \
+    -root_buf $root_buffer \
+    -sink_clustering_enable \
+    -sink_clustering_size 10 \
+    -sink_clustering_max_diameter 30 \
+    -distance_between_buffers 40 \
+    -apply_ndr none \
+    -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# Macro clock pins on the register tree
+# Each pin joins the leaf net, among those that now clock its former registers, whose driver
+# is nearest to the pin.
+foreach entry $macro_clock_pins {
+    lassign $entry iterm registers
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best_net NULL
+    set best_distance inf
+    foreach net [lsort -unique [lmap sink $registers {$sink getNet}]] {
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} {
+                continue
+            }
+            lassign [$driver getAvgXY] found x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$found && $distance < $best_distance} {
+                set best_distance $distance
+                set best_net $net
+            }
+        }
+    }
+    if {$best_net eq "NULL"} {
+        utl::error FLW 21 "no leaf net found for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    $iterm connect $best_net
+    utl::info FLW 22 [format "%s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$best_net getName] [expr {$best_distance / 1000.0}]]
+}
+
+estimate_parasitics -placement
+detailed_placement
+
+# Constraints against the tree
+# Port budgets count from the registers' mean clock arrival, so the SDC is read again now that
+# the tree exists.
+set ::clock_tree_built 1
+utl::teeStringBegin
+read_sdc constraints/func.sdc
+set sdc_log [utl::teeStringEnd]
+source flow/checks/sdc.tcl
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+puts "before repair: setup [sta::format_time [sta::worst_slack_cmd max] 2], hold [sta::format_time [sta::worst_slack_cmd min] 2]"
+report_clock_skew -setup -scenes slow
+
+# Timing repair
+# Setup at SS and hold at FF in one pass, both corners loaded. The hold margin covers the gap
+# between estimated and extracted parasitics at FF. SLVT is freed again for setup, under the
+# same 32% cap as after placement.
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $dont_use_base
+repair_timing -setup -hold -setup_margin 20 -hold_margin 15 -repair_tns 50 -verbose
+set_dont_use $dont_use
+
+detailed_placement
+optimize_mirroring
+check_placement
+
+# SLVT share
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        incr cells
+        incr slvt [string match *_SL [$master getName]]
+    }
+}
+set slvt_share [expr {100.0 * $slvt / $cells}]
+puts [format "SLVT: %d of %d cells (%.1f%%)" $slvt $cells $slvt_share]
+if {$slvt_share > 32.0} {
+    utl::error FLW 23 [format "SLVT share %.1f%% is over 32%%" $slvt_share]
+}
+
+global_connect
+write_db $build/4_cts.odb
+
+# Reports
+estimate_parasitics -placement
+file mkdir $build/reports
+utl::teeFileBegin $build/reports/4_cts.txt
+foreach {corner side} {slow max fast min} {
+    set scene [sta::find_scene $corner]
+    puts "worst slack $side [sta::format_time [sta::worst_slack_scene $scene $side] 2] ($corner)"
+    puts "tns $side [sta::format_time [sta::total_negative_slack_scene_cmd $scene $side] 2] ($corner)"
+}
+report_design_area
+report_cell_usage
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold -scenes fast
+report_clock_latency -scenes slow
+report_clock_latency -scenes fast
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::teeFileEnd
+utl::redirectFileBegin $build/reports/4_cts_paths.txt
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout cap slew input_pins} -digits 1
+report_checks -path_delay min -corner fast -group_path_count 10 -fields {fanout cap slew input_pins} -digits 1
+utl::redirectFileEnd

@@ -1,0 +1,96 @@
+# Global route, repair on routed parasitics, antennas
+
+set ::clock_tree_built 1
+set stage_input $::env(BUILD_DIR)/4_cts.odb
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+file mkdir $build/reports
+
+proc report_margins {label} {
+    foreach {corner side} {slow max fast min} {
+        set scene [sta::find_scene $corner]
+        set slack [sta::format_time [sta::worst_slack_scene $scene $side] 2]
+        set tns [sta::format_time [sta::total_negative_slack_scene_cmd $scene $side] 2]
+        puts "$label: $corner $side slack $slack tns $tns"
+    }
+}
+
+# Routing resources
+# A quarter of every layer is held back from the global router as room for the detailed router.
+set_global_routing_layer_adjustment $signal_layers 0.25
+
+# Global route
+# Overflow stops the stage. The failed database is kept for a look at the congestion map.
+set congestion_report $build/reports/5_1_congestion.rpt
+if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose} message]} {
+    write_db $build/5_1_grt_failed.odb
+    utl::error FLW 30 "global route failed: $message"
+}
+
+estimate_parasitics -global_routing
+report_margins "after global route"
+
+# Electrical repair
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
+
+# Timing repair
+# The same margins as after the tree. SLVT is freed for setup under the 32% cap.
+estimate_parasitics -global_routing
+report_margins "before repair"
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $dont_use_base
+repair_timing -setup -hold -setup_margin 20 -hold_margin 15 -repair_tns 100 -verbose
+set_dont_use $dont_use
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
+
+# Antennas
+# The kit's technology LEF has no antenna rules, so this is expected to find nothing.
+repair_antennas -iterations 5
+check_placement
+check_antennas
+
+# SLVT share
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        incr cells
+        incr slvt [string match *_SL [$master getName]]
+    }
+}
+set slvt_share [expr {100.0 * $slvt / $cells}]
+puts [format "SLVT: %d of %d cells (%.1f%%)" $slvt $cells $slvt_share]
+if {$slvt_share > 32.0} {
+    utl::error FLW 31 [format "SLVT share %.1f%% is over 32%%" $slvt_share]
+}
+
+global_connect
+write_db $build/5_1_grt.odb
+
+# Reports
+estimate_parasitics -global_routing
+utl::teeFileBegin $build/reports/5_1_grt.txt
+foreach {corner side} {slow max fast min} {
+    set scene [sta::find_scene $corner]
+    puts "worst slack $side [sta::format_time [sta::worst_slack_scene $scene $side] 2] ($corner)"
+    puts "tns $side [sta::format_time [sta::total_negative_slack_scene_cmd $scene $side] 2] ($corner)"
+}
+report_design_area
+report_cell_usage
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold -scenes fast
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::teeFileEnd
+utl::redirectFileBegin $build/reports/5_1_grt_paths.txt
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout cap slew input_pins} -digits 1
+report_checks -path_delay min -corner fast -group_path_count 10 -fields {fanout cap slew input_pins} -digits 1
+utl::redirectFileEnd

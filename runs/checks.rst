@@ -1,0 +1,31 @@
+Flow checks against bad inputs
+==============================
+
+The flow's gates live in flow/checks/ and are sourced by the stages: ``sdc.tcl`` after every
+``read_sdc``, ``macros.tcl`` in the floorplan, ``supply.tcl`` after the grid and after repair,
+``endpoints.tcl`` after stitching and after repair. ``targets.tcl`` is run by ``make
+flow-targets`` on the placed database. Each was fed one bad input, in a copy of the scripts
+with the r4 databases, and each stopped the run as shown.
+
+=================================  =======================================================================================
+Bad input                          What the run printed
+=================================  =======================================================================================
+func.sdc names ``quad_in_redy``    ``[ERROR FLW-0010] constraints/func.sdc read with 1 warnings, first: [WARNING STA-0366]
+                                   port 'quad_in_redy' not found.``
+result output delays removed       ``[ERROR FLW-0011] check_setup is not clean: Warning: There are 26 output ports missing
+                                   set_output_delay.``
+bank1 at x 80 um over bank0        ``[ERROR MPL-0041] ... Found overlap with other macros``; with ``-allow_overlap`` the gate
+                                   printed ``[ERROR FLW-0024] u_depth_banks/u_bank0/u_macro overlaps
+                                   u_depth_banks/u_bank1/u_macro``
+bank3 moved to x 208 um            ``[ERROR MPL-0034] ... outside of the core``; moved there by odb instead, the gate printed
+                                   ``[ERROR FLW-0021] u_depth_banks/u_bank3/u_macro lies outside the core``
+range0 moved up by 10 nm           ``[ERROR FLW-0023] u_summary_store/u_summary_range0/u_macro/rdata_out[0] is off the M4
+                                   tracks`` (place_macro snaps to the tracks itself, so the move was made by odb)
+bank0 VSS pin disconnected         ``[ERROR FLW-0030] u_depth_banks/u_bank0/u_macro/VSS is not on a GROUND net``
+no VSS global connection           ``[ERROR PDN-1004] Unable to find ground net: VSS``
+bank2 turned to R0                 ``FAIL: u_depth_banks/u_bank2/u_macro is MY``, with the rows and the blockage then
+                                   missing their keep-outs, and ``[ERROR FLW-0040] 3 flow targets missed``
+=================================  =======================================================================================
+
+The manufacturing grid of ASAP7 is the database unit (1 nm), so no macro can be placed off it;
+the gate tests it all the same, and the track test is the one that can fail.
