@@ -4,3 +4,4 @@ r1,first RTL,placed 3_3_repair,-99.2,-27692.8,,,,6814.7,54.2,42987,45729,0,not r
 r2,second RTL,placed 3_3_repair,-4.3,-43.0,,,,6834.0,54.3,,46050,201,not run
 r3,third RTL,placed 3_3_repair,-2.0,-7.4,,,,6508.4,53.0,41604,42420,1,FAIL (sdc: scan ports in func)
 r4,third RTL,placed 3_3_repair,-0.3,-0.3,0.2,0,,6507.7,53.0,41604,42397,2,PARTIAL (all judged checks pass)
+lanes8,third RTL with LANES = 8,synthesis,,,,,,,,41850,,,not run
