@@ -57,7 +57,7 @@ define stage
 	@grep -E '^(worst slack|tns|Design area|chain [0-9]|macros:)' $(BUILD)/logs/$(1).log || true
 endef
 
-.PHONY: all synth floorplan place model signoff function ci ci-flow flow-targets early picture FORCE
+.PHONY: all synth floorplan place model signoff function xprop ci ci-flow flow-targets early picture FORCE
 all: place
 
 $(BUILD)/keys/kit.key: FORCE
@@ -144,7 +144,11 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/hiz_unit.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/function -j $(NUM_CORES)
 
-ci: function ci-flow
+# Four-state reset check of the RTL in Icarus
+xprop:
+	BUILD_DIR=$(BUILD) bash tests/xprop/run.sh
+
+ci: function xprop ci-flow
 
 # Clock tree, routing and the final database
 -include flow/backend.mk

@@ -372,7 +372,7 @@ The store packet is 545 beats: the header, 32 summary beats and 512 depth
 beats. Each bank address gives 4 x 128 = 512 bits, two beats, so the
 streamer reads the banks once every two beats and the last address is read
 for beats 543 and 544. With tile_out_ready high, a tested quad of B therefore
-waits up to about 550 cycles after the close. The streamer's bank reads share
+waits up to about 590 cycles after the close. The streamer's bank reads share
 the banks' pins with the lanes through the port select in depth_banks, and
 they never meet, because the lanes of the new tile do not touch the banks
 during the drain.
@@ -481,8 +481,8 @@ tree after CTS.
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle of about 210 x 105 um (provisional, see
-Outline below), long side west to east, and data flows from west to east.
+The outline is a 2:1 core of 223.02 x 111.51 um, long side west to east
+(see Outline below), and data flows from west to east.
 
 .. list-table::
    :header-rows: 1
@@ -605,15 +605,17 @@ Range tree
 One 32-bit compare-and-select level costs about 310 ps at SS (estimate). A
 tree over 16 samples has four levels, 1,240 ps, and with the clock-to-output,
 the coverage masking, the setup and the 5% derate it comes to about 1,430 ps,
-well over 970 ps. We split it into two stages of two levels each. Range 1
-costs about 55 (clock-to-output) + 80 (normalization) + 50 (masking) +
-620 + 20 (setup) = 825 ps, or about 865 ps with derate, which leaves about
-105 ps. Range 2 costs about 55 + 620 + 20 = 695 ps, plus the 20-bit
-increment that forms ceil() (about 100 ps), about 835 ps with derate. These
-are estimates. If range 1 falls short, the normalization can move in front
-of the west port register, where the input budget leaves room (below), and
-if range 2 falls short, floor() and ceil() can be formed per sample before
-the tree, since both are monotonic.
+well over 970 ps. We split it into two stages of two levels each. Our first estimate put the normalization into range 1 as well, at about
+55 (clock-to-output) + 80 (normalization) + 50 (masking) + 620 + 20 (setup)
+= 825 ps, or 865 ps with derate. Placed timing of the first RTL missed there
+by 92 ps, so the RTL now normalizes in cycle 1, behind the west port
+register, and carries 30-bit normalized words. The maximum tree compares
+each sample's floor code with a bit that says whether its low ten bits are
+nonzero, which orders samples exactly as their ceil codes do, and the one
+20-bit increment that forms ceil() is done on the quad's maximum in
+cycle 4. Range 2 then costs about 55 + 620 + 20 = 695 ps, about 730 ps with
+derate. In run r4 (``runs/r4.rst``) no path of the range tree is among the
+failing ones.
 
 Memory paths
 ~~~~~~~~~~~~
@@ -701,11 +703,11 @@ of 52%, counting cells and macros over the core.
    * - core at a cell area of 5,000 um2
      - 22,220
 
-A 2:1 core of 22,220 um2 is 210.8 x 105.4 um, so we start at about
-210 x 105 um. The outline is provisional until the trial synthesis gives the
-cell area. The flop count under Expected sizes puts the cell area toward the
-upper end of the range. At 6,000 um2 the core would grow to about
-220 x 110 um, and the bank region and north strip would grow with it.
+A 2:1 core of 22,220 um2 is 210.8 x 105.4 um, which was the first plan.
+The trial synthesis gave 9,525 flops and about 6,500 um2 of cells after scan
+replacement, so the floorplan script sizes the core for 52% utilization at
+that area: 223.02 x 111.51 um (run r4). The regions scale with it (input 0 to
+40 um, summary 40 to 70, banks 70 to 190, output 190 to 223).
 
 Expected sizes
 --------------
