@@ -626,7 +626,8 @@ late, at both its assertion and its release. An access that completes within
 four apb_clk cycles after core_rst_n asserts may therefore complete normally,
 and a write that completes so is undone by the reset. An access that starts
 within four apb_clk cycles after the release may still end with
-apb_pslverr = 1. While apb_rst_n is
+apb_pslverr = 1. tile_out_last is 0 from the first core_clk edge after core_rst_n asserts
+until the first beat on tile_out after the reset. While apb_rst_n is
 low, apb_pready is low. After each reset ends, the first access may be
 offered in the first cycle: quad_in_ready rises within 8 core cycles of the
 release of core_rst_n, and an APB access that starts in the first apb_clk

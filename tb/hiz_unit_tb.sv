@@ -281,6 +281,7 @@ module hiz_unit_tb;
   bit [31:0] apb_done_data;
   bit apb_done_error;
   bit apb_core_reset_touch;
+  bit tile_last_window;
   real apb_setup_time;
   longint apb_setup_cycle;
   int unsigned apb_lo[COUNTERS];
@@ -480,6 +481,14 @@ module hiz_unit_tb;
       monitor_release();
       monitor_progress();
     end
+
+    // tile_out_last stays low from a reset until the first beat after it
+    if (tile_last_window && !tile_out_valid && tile_out_last)
+      fail("tile_out_last is high with no beat since the core reset");
+    if (tile_out_valid)
+      tile_last_window = 0;
+    if (!core_rst_n)
+      tile_last_window = 1;
 
     // valid held until ready and payload stable, on both outputs of the unit
     if (core_rst_n && prev_core_rst_n) begin

@@ -33,7 +33,8 @@ Open items, each with its figure in `signoff/pending`:
   whose RTL fix (a copy of the valid bit beside each bank) is open;
 - the scan shift simulation and the clock-slew measurement, which wait for the clock tree.
 
-Known weaknesses: three mutants survived the first mutant run and are getting better tests
+Known weaknesses: two mutants survive, one that adds an unused bank read and one that takes
+each APB command into the core twice, which the interface's free ordering hides
 (`runs/function.rst`); the testbench judges "uncontended" latency conservatively, so few quads
 outside the workload window count toward it; counter wrap, scan and test_mode are not
 exercised by the bench.
@@ -50,7 +51,7 @@ exercised by the bench.
 | Throughput (bench_throughput_pct) | at least 100 | 100 | bench, workload |
 | Uncontended latency (bench_latency_cycles) | at most 12 | 9 | bench, workload |
 | Coverage, lines and branches | 90% | passes (3 of 3 items) | coverage |
-| Mutants | 26 of 30, 14 of 20 | pass, 3 survivors | mutants |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30 and 18 of 20; two survivors | mutants |
 | Setup slack after placement | at least 100 ps | -0.3 ps | r4, open |
 | Setup slack after clock tree | at least 60 ps | not measured | open |
 | Setup slack after global route | at least 30 ps | -70.5 ps (trial global route) | r4, open |
