@@ -1,9 +1,9 @@
 Function checks on the sources
 ==============================
 
-These are ``signoff run signoff/hiz_unit.toml --only`` runs on commit 12221ad (RTL of commit
-7929298, the testbench and reference model of commit 12221ad), the same checks that ``make
-ci`` runs.
+These are ``signoff run signoff/hiz_unit.toml --only`` runs, the same checks that ``make ci``
+runs, with the RTL of commit 7929298. Coverage and the first mutant run used the bench of
+commit 12221ad, and the last bench and mutant run the bench of commit 852d8f2.
 
 =========  ============================================================
 Check      Result

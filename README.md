@@ -22,7 +22,7 @@ have not yet produced a routed database, so every check that needs the layout is
 
 Flow figures below come from run r4 (`runs/r4.rst`): the RTL of commit 7929298 with the flow
 of commit 7556051, from an empty build. Bench, coverage and mutant figures come from
-`signoff run --only` on commit 12221ad.
+`signoff run --only` on the bench of commits 12221ad and 852d8f2 (`runs/function.rst`).
 
 Open items, each with its figure in `signoff/pending`:
 
