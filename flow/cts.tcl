@@ -37,10 +37,8 @@ foreach inst [$block getInsts] {
 utl::info FLW 20 "[llength $macro_clock_pins] macro clock pins taken off the clock nets"
 
 # Tree
-# Each gated net spans most of the core. With the default clusters (20 sinks, 50 um) its last
-# branch drove 14 leaf buffers over about 450 um of wire, and the far leaves came 100 ps late
-# at SS. Smaller clusters and a buffer every 40 um keep the branches short. The root nets get no
-# non-default rule, since repair after the tree can stop on them (ODB-0445).
+# Leaves take at most 10 sinks within 30 um, and the trunks a buffer every 40 um. The root nets
+# get no non-default rule, since repair after the tree can stop on them (ODB-0445).
 set root_buffer [lsearch -inline $clock_buffers BUFx12_*]
 clock_tree_synthesis \
     -buf_list $clock_buffers \

@@ -30,6 +30,9 @@ puts "drc violations $markers"
 
 # The database goes out before extraction, which drops the router's patches.
 write_db $build/5_2_route.odb
+if {![design_is_routed]} {
+    utl::error FLW 41 "5_2_route.odb has unrouted nets"
+}
 
 # Timing on extracted parasitics
 # The kit has one set of extraction rules, read into each corner separately. With a single

@@ -7,8 +7,9 @@ source flow/setup.tcl
 file mkdir $build/reports
 
 # Fill
-# Plain fillers only. Decap cells placed after routing can break spacing to the wires.
-filler_placement [lsearch -all -inline $fillers FILLER*]
+# Plain fillers only, since decap cells placed after routing can break spacing to the wires.
+# Each Vt needs its own, so the kit's whole list is used rather than the set-up's LVT one.
+filler_placement [lsearch -all -inline $kit(FILL_CELLS) FILLER*]
 check_placement
 global_connect
 

@@ -38,19 +38,24 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
 
 # Timing repair
-# The same margins as after the tree. SLVT is freed for setup under the 32% cap.
+# The same margins as after the tree, but bounded, because every move reroutes its nets. A
+# full pass over about 1,000 failing endpoints had not ended after 15 minutes. Setup gets 200
+# iterations on the worst paths, and hold is capped at 2% more buffers. SLVT is freed for setup
+# under the 32% cap.
 estimate_parasitics -global_routing
 report_margins "before repair"
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_base
-repair_timing -setup -hold -setup_margin 20 -hold_margin 15 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 20 -repair_tns 0 -max_iterations 200 -verbose
+repair_timing -hold -hold_margin 15 -max_buffer_percent 2 -verbose
 set_dont_use $dont_use
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
 
 # Antennas
-# The kit's technology LEF has no antenna rules, so this is expected to find nothing.
+# The kit's technology LEF has no antenna rules and the kit has no diode cell, so this finds
+# nothing on ASAP7. It stays for the macro pins' sake should their LEFs gain antenna values.
 repair_antennas -iterations 5
 check_placement
 check_antennas
@@ -93,4 +98,5 @@ utl::teeFileEnd
 utl::redirectFileBegin $build/reports/5_1_grt_paths.txt
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout cap slew input_pins} -digits 1
 report_checks -path_delay min -corner fast -group_path_count 10 -fields {fanout cap slew input_pins} -digits 1
+report_checks -path_delay min -corner fast -format full_clock_expanded -fields {fanout cap slew input_pins} -digits 1
 utl::redirectFileEnd

@@ -16,9 +16,10 @@ OpenROAD-flow-scripts synthesis and the project's own OpenROAD Tcl stages.
 
 The block is not signed off. The RTL, the reference model and the testbench are complete, and
 every bench run passes. The flow runs from synthesis to a placed, scan-stitched and repaired
-database at 1.0 GHz. The clock tree, routing and GDS stages are written (`flow/backend.mk`) but
-have not yet produced a routed database, so every check that needs the layout is open in
-`signoff/pending`. The RTL is not frozen yet.
+database at 1.0 GHz. The clock tree, routing and GDS stages (`flow/backend.mk`) have taken an
+earlier placed database to a clean-routed GDS in run r5 (`runs/r5.rst`), but its timing fails
+(setup -27.3 ps, hold -195.7 ps) because the first clock tree is unbalanced, so every check
+that needs the layout is open in `signoff/pending`. The RTL is not frozen yet.
 
 Flow figures below come from run r4 (`runs/r4.rst`): the RTL of commit 7929298 with the flow
 of commit 7556051, from an empty build. Bench, coverage and mutant figures come from
@@ -53,7 +54,7 @@ exercised by the bench.
 | Coverage, lines and branches | 90% | passes (3 of 3 items) | coverage |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30 and 18 of 20; two survivors | mutants |
 | Setup slack after placement | at least 100 ps | -0.3 ps | r4, open |
-| Setup slack after clock tree | at least 60 ps | not measured | open |
+| Setup slack after clock tree | at least 60 ps | -5.0 ps, hold -75.7 ps at FF | r5, open |
 | Setup slack after global route | at least 30 ps | -70.5 ps (trial global route) | r4, open |
 | Estimate against extraction | within 5% | not measured | open |
 | Static IR drop | 3% per rail | not measured | open |
