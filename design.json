@@ -12,6 +12,7 @@
     "rtl/summary_store.v",
     "rtl/quad_queue.v",
     "rtl/depth_lanes.v",
+    "rtl/bank_read.v",
     "rtl/depth_banks.v",
     "rtl/tile_streamer.v",
     "rtl/result_output.v",

@@ -112,13 +112,18 @@ always @(posedge clk) begin
 end
 
 // Read data
-reg read_valid;
+// Each bank has its own copy of the read's valid bit in a module of its own, so that
+// synthesis keeps the four copies and each drives the 128 selects beside its macro. One
+// register for all 512 bits missed setup by 70.5 ps after a global route (run r4).
+wire read_hit = valid[address];
 
-always @(posedge clk) begin
-    if (read)
-        read_valid <= valid[address];
-end
-
-assign bank_data = read_valid ? read_word : {16{2'b00, clear_depth}};
+bank_read u_read0 (.clk(clk), .read(read), .hit(read_hit), .clear_depth(clear_depth),
+                   .read_word(read_word[127:0]),   .bank_data(bank_data[127:0]));
+bank_read u_read1 (.clk(clk), .read(read), .hit(read_hit), .clear_depth(clear_depth),
+                   .read_word(read_word[255:128]), .bank_data(bank_data[255:128]));
+bank_read u_read2 (.clk(clk), .read(read), .hit(read_hit), .clear_depth(clear_depth),
+                   .read_word(read_word[383:256]), .bank_data(bank_data[383:256]));
+bank_read u_read3 (.clk(clk), .read(read), .hit(read_hit), .clear_depth(clear_depth),
+                   .read_word(read_word[511:384]), .bank_data(bank_data[511:384]));
 
 endmodule
