@@ -132,10 +132,11 @@ rails through M5 straps to an M8 and M9 mesh, and the chip feeds it on M9.
 The block keeps M1 to M7 for its own signals and M8 and M9 for its grid, so
 no chip wiring crosses it.
 
-We assume the provisional feed pattern below, a 2 x 4 array for each rail at
-a pitch of 50 um in both directions, with VSS offset 25 um east of VDD. The
-positions are in um from the block's lower left corner, at M9 straps of the
-right net.
+We assume the provisional feed pattern below, a 2 x 4 array for each rail. The
+M9 straps run north to south at a pitch of 21.6 um, so each bump sits on every
+second strap of its net (a pitch of 43.2 um in x) and the rows are 50 um apart.
+VSS lies 18.4 um east of VDD. The positions are in um from the block's lower
+left corner.
 
 .. list-table::
    :header-rows: 1
@@ -145,10 +146,10 @@ right net.
      - x (um)
      - y (um)
    * - VDD
-     - 20, 70, 120, 170
+     - 32.36, 75.56, 118.76, 161.96
      - 27.5, 77.5
    * - VSS
-     - 45, 95, 145, 195
+     - 50.76, 93.96, 137.16, 180.36
      - 27.5, 77.5
 
 The block's static IR figures are computed with these 16 points as the only
