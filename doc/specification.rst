@@ -478,6 +478,18 @@ The core clock enters at the middle of the south edge and is built as one
 tree for flops and macros. The macros' clock pins are hung on the register
 tree after CTS.
 
+The gated registers do not stay together in placement. A bit of a stage or
+queue entry sits near the lane and bank that use it, so the 512 registers
+behind one gate cover most of the core, and the tree under a single gate
+left up to 250 ps between its own registers (run r6). Before CTS the flow
+therefore gives each gate a copy for every 1,000 um2 that its registers
+cover, with at least 32 registers each, placed at the centre of its
+registers. Each copy then roots a small local tree, and the gates' enables
+are buffered out to all copies. The tree builder still leaves its leaves
+about 170 ps apart, so after CTS each leaf that arrives early at SS is
+delayed by a chain of BUFx2 cells (about 20 ps each) until it lies within
+8 ps of the 95th percentile of the leaf arrivals.
+
 Floorplan
 ---------
 

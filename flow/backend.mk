@@ -6,7 +6,7 @@
 cts: $(BUILD)/4_cts.odb
 
 $(BUILD)/keys/cts.key: $(BUILD)/3_3_repair.odb FORCE
-	$(call key,$@,$(BUILD)/3_3_repair.odb $(SETUP) flow/cts.tcl)
+	$(call key,$@,$(BUILD)/3_3_repair.odb $(SETUP) flow/cts.tcl flow/clock_tree.tcl)
 
 $(BUILD)/4_cts.odb: $(BUILD)/keys/cts.key
 	$(call stage,cts)

@@ -9,6 +9,17 @@ set block [ord::get_db_block]
 # The tree's trunks are estimated on M5 (19 ohm/um) rather than the kit's 51 ohm/um average.
 set_wire_rc -clock -layer M5
 
+# Clock gate copies
+# The wide pipeline and queue registers spread over most of the core, and one tree under each
+# gate left up to 250 ps of skew among its own registers (run r6). Each gate gets a copy for
+# every 1,000 um2 that its registers cover, at least 32 registers each, and the enables that
+# now reach all copies are buffered.
+source flow/clock_tree.tcl
+split_clock_gates 1000 32
+detailed_placement
+estimate_parasitics -placement
+repair_design
+
 # Macro clock pins
 # The tree builder puts the SRAMs on a macro tree of their own, clocked well before the flops.
 # Their clock pins are taken off the clock net here and hung on the register tree once it is
@@ -37,16 +48,18 @@ foreach inst [$block getInsts] {
 utl::info FLW 20 "[llength $macro_clock_pins] macro clock pins taken off the clock nets"
 
 # Tree
-# Leaves take at most 10 sinks within 30 um, and the trunks a buffer every 40 um. The root nets
-# get no non-default rule, since repair after the tree can stop on them (ODB-0445).
+# Leaves take at most 20 sinks within 50 um, and the trunks a buffer every 80 um. Against 10
+# sinks within 30 um and 40 um this halved the clock buffers for the same skew (about 215 ps at
+# SS before repair) and cut the setup TNS from 27 to 8.5 ns. The root nets get no non-default
+# rule, since repair after the tree can stop on them (ODB-0445).
 set root_buffer [lsearch -inline $clock_buffers BUFx12_*]
 clock_tree_synthesis \
     -buf_list $clock_buffers \
     -root_buf $root_buffer \
     -sink_clustering_enable \
-    -sink_clustering_size 10 \
-    -sink_clustering_max_diameter 30 \
-    -distance_between_buffers 40 \
+    -sink_clustering_size 20 \
+    -sink_clustering_max_diameter 50 \
+    -distance_between_buffers 80 \
     -apply_ndr none \
     -repair_clock_nets
 set_propagated_clock [all_clocks]
@@ -82,9 +95,6 @@ foreach entry $macro_clock_pins {
         [[$iterm getMTerm] getName] [$best_net getName] [expr {$best_distance / 1000.0}]]
 }
 
-estimate_parasitics -placement
-detailed_placement
-
 # Constraints against the tree
 # Port budgets count from the registers' mean clock arrival, so the SDC is read again now that
 # the tree exists.
@@ -95,17 +105,33 @@ set sdc_log [utl::teeStringEnd]
 source flow/checks/sdc.tcl
 set_propagated_clock [all_clocks]
 
+# Leaf balancing
+# The tree builder left its leaves about 145 ps apart at SS even with local gates, so early
+# leaves are delayed with BUFx2 chains (about 20 ps each) to within 5 ps of the latest. Padding
+# only to the 95th percentile left 8,881 hold misses, with margin, at FF, against 6,957 when
+# padding to the latest leaf. Taking out the tree builder's own delay buffers first made it
+# 7,510, so they stay.
+foreach clock {core_clk apb_clk} {
+    set added [balance_clock_leaves $clock BUFx2_ASAP7_75t_L 20 5 12]
+    utl::info FLW 26 "$clock: $added balancing buffers"
+}
+detailed_placement
+
 estimate_parasitics -placement
 puts "before repair: setup [sta::format_time [sta::worst_slack_cmd max] 2], hold [sta::format_time [sta::worst_slack_cmd min] 2]"
 report_clock_skew -setup -scenes slow
 
 # Timing repair
 # Setup at SS and hold at FF in one pass, both corners loaded. The hold margin covers the gap
-# between estimated and extracted parasitics at FF. SLVT is freed again for setup, under the
-# same 32% cap as after placement.
+# between estimated and extracted parasitics at FF, which was 6 ps after global route in run
+# r5. SLVT is freed again for setup, under the same 32% cap as after placement.
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_base
-repair_timing -setup -hold -setup_margin 20 -hold_margin 15 -repair_tns 50 -verbose
+# The hold repair stops with RSZ-0060 at its cap of 20% more cells. In run r7 it got there
+# after its last 1,200 buffers had moved the hold TNS by 3 ps, so the stage goes on from there.
+if {[catch {repair_timing -setup -hold -setup_margin 20 -hold_margin 8 -repair_tns 50 -verbose} message]} {
+    puts "repair stopped: $message"
+}
 set_dont_use $dont_use
 
 detailed_placement
