@@ -57,7 +57,8 @@ define stage
 	@grep -E '^(worst slack|tns|Design area|chain [0-9]|macros:)' $(BUILD)/logs/$(1).log || true
 endef
 
-.PHONY: all synth floorplan place model signoff function xprop ci ci-flow flow-targets early picture FORCE
+.PHONY: all synth floorplan place model signoff function xprop ci ci-flow flow-targets early picture \
+	scan-flush margins correlation final-targets FORCE
 all: place
 
 $(BUILD)/keys/kit.key: FORCE
@@ -133,9 +134,26 @@ picture: $(BUILD)/3_3_repair.odb
 model:
 	bash model/run.sh
 
-# The whole flow to GDS from a clean build, then the full sign-off
+# Own checks on the final layout
+# Each covers a target that the sign-off command does not measure.
+OWN_CHECKS = scan-flush margins correlation final-targets xprop
+
+scan-flush: $(BUILD)/6_final.gds
+	BUILD_DIR=$(BUILD) bash tests/scan/run.sh $(BUILD)/6_final.odb 2>&1 | tee $(BUILD)/logs/scan_flush.log
+
+margins correlation final-targets: $(BUILD)/6_final.gds
+	BUILD_DIR=$(BUILD) $(OPENROAD) -no_init -exit flow/checks/$(subst -,_,$@).tcl 2>&1 | tee $(BUILD)/logs/$@.log | grep -E '^(target|FAIL|\[ERROR)'
+
+# The whole flow to GDS from a clean build, the own checks, then the full sign-off. Every part
+# runs even when an earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record
+# writes the run's figures to runs/signoff.csv, which later runs are compared with.
 signoff: final
-	signoff run signoff/hiz_unit.toml --out $(BUILD)/signoff -j $(NUM_CORES)
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
+	done; \
+	signoff run signoff/hiz_unit.toml --out $(BUILD)/signoff -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
 
 # The test command: function checks on the sources, then the flow through placement
 # with the project's checks and the early sign-off run

@@ -4,17 +4,7 @@ set stage_input $::env(BUILD_DIR)/3_3_repair.odb
 source flow/setup.tcl
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
-set failures 0
-
-proc target {ok text} {
-    global failures
-    if {$ok} {
-        puts "target met: $text"
-    } else {
-        puts "FAIL: $text"
-        incr failures
-    }
-}
+source flow/checks/target.tcl
 
 proc um {dbu} {
     return [expr {$dbu / 1000.0}]
