@@ -13,8 +13,10 @@ $(BUILD)/4_cts.odb: $(BUILD)/keys/cts.key
 
 # Routing
 # Detailed routing takes most of the run, so it starts only from a global route whose setup
-# slack at SS is above ROUTE_SLACK_FLOOR (ps). Global route itself stops on overflow.
-ROUTE_SLACK_FLOOR ?= -30
+# slack at SS is above ROUTE_SLACK_FLOOR (ps). Global route itself stops on overflow. The
+# global-route estimate read 82 ps below the extracted slack in run r5, so the floor only
+# turns away runs that are far from closure.
+ROUTE_SLACK_FLOOR ?= -200
 
 route: $(BUILD)/5_2_route.odb
 
