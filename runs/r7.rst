@@ -45,3 +45,25 @@ clock tree and repair        -26.2 ps, TNS -45   -15.9 ps, TNS -85   67,778
 
 The register clock pins spread from 418 to 587 ps at SS in the stage report, wider than the
 leaf means, which was not traced further in this run.
+
+Global route
+------------
+
+The global route has no overflow (584,088 um of wire). Its parasitics read setup and hold far
+worse than the placement estimate after the tree::
+
+   after global route: slow max slack -264.74 tns -53296.70
+   after global route: fast min slack -78.41 tns -44131.55
+   before repair: slow max slack -156.57 tns -48411.56
+   before repair: fast min slack -113.96 tns -60809.79
+
+The bounded setup repair (200 iterations) and the hold repair then ran for about 95 minutes.
+The hold repair found 2,603 endpoints under the margin and took the hold TNS from -60.8 ns to
+-0.4 ns, adding 4.8% of cell area; legalizing its buffers moved cells by 0.8 um on average
+(19.9 um at most) and raised the wire length estimate by 10%. The stage had not written its
+database when this record was committed, so detailed routing, extraction, the GDS and the
+sign-off run of r7 are still to come, and its figures after global route are not yet known.
+
+Not checked in this run so far: the estimate-to-extraction correlation, the scan shift
+simulation on the final database, and every check of the sign-off command that needs the
+final layout.

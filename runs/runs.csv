@@ -7,3 +7,4 @@ r4,third RTL,placed 3_3_repair,-0.3,-0.3,0.2,0,,6507.7,53.0,41604,42397,2,PARTIA
 lanes8,third RTL with LANES = 8,synthesis,,,,,,,,41850,,,not run
 r5,second RTL placed (-4.3 ps),final 6_final (no repair after global route),-27.3,-861,-195.7,0,0,15185,61,,66635,,not run
 r6,fourth RTL (bank read copies),5_1_grt stopped (RSZ-0060 at the hold buffer cap),-121.4,-4500.3,-117.2,0,,8647,61,41703,70848,97,not run
+r7,fourth RTL (gate copies and leaf balancing),4_cts written; 5_1_grt in repair,-26.2,-44.8,-15.9,0,,8505,61,41703,67778,79,not run
