@@ -87,3 +87,8 @@ min = 100
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# outline at RTL freeze: 2:1, 52% starting utilization of the frozen netlist with its macros
+[[goal]]
+figure = "die_area_um2"
+max = 26340
