@@ -39,12 +39,13 @@ KIT_VARIABLES = PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS WC_NLDM_LIB_FILES B
 
 # Stage keys
 # A stage runs again only when the content of its inputs changes. Its key file holds a hash
-# of those inputs and is rewritten only when the hash differs, so dates never matter.
+# of those inputs and is rewritten only when the hash differs, so dates never matter. Paths
+# are hashed relative to the checkout and the build folder, so that either can move.
 SETUP = flow/setup.tcl flow/checks/sdc.tcl constraints/func.sdc constraints/common.tcl $(BUILD)/kit.tcl
 
 define key
 	@mkdir -p $(dir $(1))
-	@(echo '$(3)'; sha256sum $(2)) | sha256sum > $(1).new
+	@(echo '$(3)'; sha256sum $(2) | sed 's| $(BUILD)/| BUILD/|; s| $(CURDIR)/| |') | sha256sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "key $(notdir $(1)) changed"; fi
 endef
 

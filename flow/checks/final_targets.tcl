@@ -10,6 +10,33 @@ proc area {master} {
     return [expr {double([$master getWidth]) / $micron * [$master getHeight] / $micron}]
 }
 
+# Kinds of cell
+# The tools name what they add: the tree's buffers and loads (clkbuf, clkload, clock_balance,
+# and the gate copies of the clock-tree stage), hold buffers (hold), and the buffers of placement,
+# repair and port buffering. Every other cell comes from the netlist.
+array set kinds {logic 0 flops 0 clock 0 hold 0 repair 0 tie 0}
+
+proc cell_kind {inst master} {
+    set name [lindex [split [$inst getName] /] end]
+    set cell [$master getName]
+    if {[$master isSequential] && ![string match ICG* $cell]} {
+        return flops
+    }
+    if {[string match TIE* $cell]} {
+        return tie
+    }
+    if {[regexp {^(clkbuf|clkload|clock_|cts|clone_gate)} $name] || [string match ICG* $cell]} {
+        return clock
+    }
+    if {[regexp {^hold[0-9]} $name]} {
+        return hold
+    }
+    if {[regexp {^(place|input|output|rebuffer|split|wire|load_slew|max_length|repair|gate_copy)[0-9]} $name]} {
+        return repair
+    }
+    return logic
+}
+
 # Census
 # Standard cells are the placed instances of every core class except spacers (the fillers and
 # decaps) and well taps. The SRAMs are the block-class masters.
@@ -42,10 +69,14 @@ foreach inst [$block getInsts] {
             incr cells
             incr slvt [string match *_ASAP7_75t_SL [$master getName]]
             set cell_area [expr {$cell_area + [area $master]}]
+            incr kinds([cell_kind $inst $master])
         }
     }
 }
 puts [format "placed: %d standard cells, %d taps, %d fillers, %d not placed" $cells $taps $fillers $unplaced]
+foreach kind {logic flops clock hold repair tie} {
+    puts [format "  %-7s %6d" $kind $kinds($kind)]
+}
 
 # Cell count
 # The specification plans about 50,000 cells, and 20% either way is accepted.
