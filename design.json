@@ -43,7 +43,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

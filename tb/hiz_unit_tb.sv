@@ -9,7 +9,7 @@ module hiz_unit_tb;
 
   localparam int EXPECTED_LATENCY = (LANES == 16) ? 9 : 10;
   localparam int LATENCY_LIMIT = 12;
-  localparam int RESET_NS = 60;
+  localparam int RESET_APB_CYCLES = 6;
   localparam int PROGRESS_LIMIT = 30000;
   localparam int ERROR_COUNT_SLACK = 16;
   localparam int STATUS_SLACK = 16;
@@ -283,6 +283,7 @@ module hiz_unit_tb;
   bit apb_core_reset_touch;
   bit tile_last_window;
   real apb_setup_time;
+  real apb_done_time;
   longint apb_setup_cycle;
   int unsigned apb_lo[COUNTERS];
   bit [2:0] apb_status_known;
@@ -840,7 +841,6 @@ module hiz_unit_tb;
     tile_in_valid = 0;
     tile_in_last = 0;
     tile_in_data = 0;
-    test_mode = 0;
     scan_en = 0;
     scan_in = 0;
     forever begin
@@ -963,6 +963,7 @@ module hiz_unit_tb;
     got = apb_prdata;
     got_error = apb_pslverr;
     apb_done = 1;
+    apb_done_time = $realtime;
     apb_done_data = got;
     apb_done_error = got_error;
     stat_apb++;
@@ -972,12 +973,13 @@ module hiz_unit_tb;
     // An access that meets a core reset fails and does nothing. The APB side
     // sees the reset up to four apb_clk cycles late, so an access that
     // completes within that window may end normally, and the reset undoes a
-    // write that lands so.
+    // write that lands so. A read that ends so returns the register's value
+    // from before the reset, which the model no longer holds.
     if (apb_core_reset_touch) begin
       if (!got_error && $realtime > core_reset_fall_time + 4.0 * apb_period)
         fail($sformatf("APB %s of %02h set up at %0.3f ns and completed now ended without apb_pslverr, though core_rst_n was asserted at %0.3f ns",
                        apb_pwrite ? "write" : "read", apb_paddr, apb_setup_time, core_reset_fall_time));
-      if (!apb_pwrite && got != 0)
+      if (!apb_pwrite && got_error && got != 0)
         fail($sformatf("failed APB read of %02h returned %08h, not 0", apb_paddr, got));
       return;
     end
@@ -1424,12 +1426,18 @@ module hiz_unit_tb;
       #0.15;
   endtask
 
-  task automatic core_reset_now(bit probe = 1, real length_ns = RESET_NS);
+  // Every reset lasts exactly the minimum of 6 apb_clk periods unless a
+  // length is given. With the drifting APB clock that is 60.084 ns.
+  function automatic real reset_length(real length_ns);
+    return (length_ns > 0.0) ? length_ns : RESET_APB_CYCLES * apb_period;
+  endfunction
+
+  task automatic core_reset_now(bit probe = 1, real length_ns = 0.0);
     off_edge();
     core_rst_n = 0;
     if (probe)
       reset_probe();
-    #(length_ns - (probe ? 1.0 : 0.0));
+    #(reset_length(length_ns) - (probe ? 1.0 : 0.0));
     core_rst_n = 1;
   endtask
 
@@ -1440,20 +1448,20 @@ module hiz_unit_tb;
     core_reset_now(probe);
   endtask
 
-  task automatic apb_reset(real length_ns = RESET_NS);
+  task automatic apb_reset(real length_ns = 0.0);
     off_edge();
     apb_rst_n = 0;
-    #(length_ns);
+    #(reset_length(length_ns));
     apb_rst_n = 1;
   endtask
 
-  task automatic both_resets(bit probe = 1, real length_ns = RESET_NS);
+  task automatic both_resets(bit probe = 1, real length_ns = 0.0);
     off_edge();
     core_rst_n = 0;
     apb_rst_n = 0;
     if (probe)
       reset_probe();
-    #(length_ns - (probe ? 1.0 : 0.0));
+    #(reset_length(length_ns) - (probe ? 1.0 : 0.0));
     core_rst_n = 1;
     apb_rst_n = 1;
   endtask
@@ -1462,6 +1470,116 @@ module hiz_unit_tb;
   task automatic first_access_after_reset(bit [7:0] address);
     bit [31:0] read_data;
     apb_read(address, read_data);
+  endtask
+
+  localparam int SWEEP_CORE = 0;
+  localparam int SWEEP_APB = 1;
+  localparam int SWEEP_BOTH = 2;
+  localparam int SWEEP_STEPS = 300;
+
+  // One reset, or both, swept over an APB access and both of its crossings,
+  // one core cycle later at each step and from a new random start state. The
+  // step drifts 0.02 ns against core_clk, and the sweep ends once the access
+  // has completed ahead of the reset in three steps in a row.
+  task automatic reset_sweep(int kind, bit write);
+    int ahead;
+    int step;
+    ahead = 0;
+    step = 0;
+    while (ahead < 3) begin
+      bit [7:0] address;
+      bit [31:0] data;
+      bit [31:0] read_data;
+      bit error;
+      bit aborted;
+      real fall_time;
+      if (step == SWEEP_STEPS)
+        fail($sformatf("reset sweep %0d: the access did not complete ahead of the reset in %0d steps", kind, SWEEP_STEPS));
+
+      // random start state
+      reset_traffic(10 + $urandom % 40, 0);
+      if ($urandom % 4 == 0)
+        set_clear_depth(32'h3E00_0000 + ($urandom % 32'h0180_0000));
+      else if ($urandom % 4 == 0)
+        set_func(3'($urandom));
+      cycles(10 + $urandom % 60);
+
+      if (write) begin
+        address = (step % 4 == 3) ? ADDR_CLEAR_DEPTH : ADDR_FUNC;
+        data = (address == ADDR_FUNC) ? 32'(model.func + 3'(1 + $urandom % 7)) : 32'h3E00_0000 + ($urandom % 32'h0180_0000);
+      end else begin
+        address = (step % 3 == 2) ? ADDR_STATUS : 8'h10 + 8'(4 * ($urandom % 6));
+        data = 0;
+      end
+      apb_lock();
+      if (write)
+        hold_quads();
+      fork
+        apb_access(write, address, data, read_data, error, aborted);
+        begin
+          @(posedge apb_clk);
+          #(1.3 + 1.02 * step);
+          case (kind)
+            SWEEP_CORE: core_reset_now(0);
+            SWEEP_APB: apb_reset();
+            default: both_resets(0);
+          endcase
+        end
+      join
+      fall_time = (kind == SWEEP_APB) ? apb_reset_fall_time : core_reset_fall_time;
+      if (apb_done && apb_done_time < fall_time)
+        ahead++;
+      else
+        ahead = 0;
+
+      // a write cut by an APB reset is resolved before any quad goes on
+      if (write) begin
+        apb_access(0, ADDR_FUNC, 0, read_data, error, aborted);
+        apb_access(0, ADDR_CLEAR_DEPTH, 0, read_data, error, aborted);
+        if (func_uncertain || clear_uncertain)
+          fail("FUNC or CLEAR_DEPTH unresolved after an APB reset");
+        release_quads();
+      end
+      apb_unlock();
+      apb_check(ADDR_QUADS);
+      apb_check(ADDR_ERRORS);
+      close_tile(0);
+      step++;
+    end
+    $display("reset sweep %0d (%s): %0d steps", kind, write ? "write" : "read", step);
+  endtask
+
+  // an APB reset at a random point of a counter read
+  task automatic apb_reset_in_read();
+    fork
+      begin
+        bit [31:0] read_data;
+        apb_read(8'h10 + 8'(4 * ($urandom % 6)), read_data);
+      end
+      begin
+        #(($urandom % 30) + 0.7);
+        apb_reset();
+      end
+    join
+  endtask
+
+  // outputs drained, every register read, and the tile left open by the traffic discarded
+  task automatic settle_after_reset();
+    wait_idle();
+    check_all_registers();
+    close_tile(0);
+  endtask
+
+  // the APB reset falls a few apb_clk cycles into a core reset, both at the minimum length
+  task automatic staggered_resets(real delay_ns);
+    fork
+      core_reset_now(1);
+      begin
+        #(delay_ns);
+        apb_reset();
+      end
+    join
+    first_access_after_reset(ADDR_FUNC);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2285,22 +2403,10 @@ module hiz_unit_tb;
     close_tile(1);
     wait_idle();
 
-    // assertion swept over an APB write and its crossing
-    /*verilator unroll_disable*/
-    for (int k = 0; k < 24; k++) begin
-      bit [31:0] data;
-      fork
-        apb_write(ADDR_FUNC, 3'($urandom));
-        begin
-          @(posedge apb_clk);
-          #(1.5 + 3.7 * k);
-          core_reset_now(0);
-        end
-      join
-      first_access_after_reset(ADDR_FUNC);
-      cycles(50);
-      apb_check(ADDR_FUNC);
-    end
+    // assertion swept over an APB write and a read and their crossings
+    reset_sweep(SWEEP_CORE, 1);
+    reset_sweep(SWEEP_CORE, 0);
+    wait_idle();
     apb_read(ADDR_FUNC, read_data);
     finish_run();
   endtask
@@ -2316,61 +2422,18 @@ module hiz_unit_tb;
     for (int k = 0; k < 6; k++) begin
       reset_traffic(300, 1);
       cycles(100 + $urandom % 300);
-      fork
-        begin
-          bit [31:0] read_data;
-          apb_read(8'h10 + 8'(4 * ($urandom % 6)), read_data);
-        end
-        begin
-          if (k % 2)
-            @(posedge apb_clk);
-          #(($urandom % 30) + 0.7);
-          apb_reset();
-        end
-      join
+      if (k % 2)
+        @(posedge apb_clk);
+      apb_reset_in_read();
       // an access in the first apb_clk cycle after the release
       first_access_after_reset(8'h10 + 8'(4 * ($urandom % 6)));
       check_all_registers();
     end
     wait_idle();
 
-    // FUNC and CLEAR_DEPTH writes cut at every point of the access
-    open_tile(16'd1, 0);
-    /*verilator unroll_disable*/
-    for (int k = 0; k < 30; k++) begin
-      bit [31:0] read_data;
-      bit error;
-      bit aborted;
-      bit [7:0] address;
-      address = (k % 3 == 2) ? ADDR_CLEAR_DEPTH : ADDR_FUNC;
-      push_layer(0, 0, 16, 2, 32'h3E00_0000 + ($urandom % 32'h0180_0000), 32'h0040_0000, 1);
-      cycles(20);
-      apb_lock();
-      hold_quads();
-      fork
-        apb_access(1, address, (address == ADDR_FUNC) ? 32'($urandom % 8) : 32'h3E00_0000 + ($urandom % 32'h0180_0000), read_data, error, aborted);
-        begin
-          @(posedge apb_clk);
-          #(1.3 + 2.9 * k);
-          apb_reset();
-        end
-      join
-      // resolve whether the write landed before any quad or tile open goes on
-      apb_access(0, ADDR_FUNC, 0, read_data, error, aborted);
-      apb_access(0, ADDR_CLEAR_DEPTH, 0, read_data, error, aborted);
-      if (func_uncertain || clear_uncertain)
-        fail("FUNC or CLEAR_DEPTH unresolved after an APB reset");
-      release_quads();
-      apb_unlock();
-      if (k % 5 == 4) begin
-        close_tile(1);
-        open_tile(16'(k % 3), 0);
-      end
-      cycles(100);
-      apb_check(ADDR_FUNC);
-      apb_check(ADDR_CLEAR_DEPTH);
-    end
-    close_tile(1);
+    // FUNC and CLEAR_DEPTH writes, and reads, cut at every core cycle of the access
+    reset_sweep(SWEEP_APB, 1);
+    reset_sweep(SWEEP_APB, 0);
     wait_idle();
     check_all_registers();
     finish_run();
@@ -2431,58 +2494,69 @@ module hiz_unit_tb;
       wait_idle();
     end
 
+    // both swept over an access from a random start state, then partly overlapping
+    reset_sweep(SWEEP_BOTH, 1);
+    reset_sweep(SWEEP_BOTH, 0);
     /*verilator unroll_disable*/
-    for (int k = 0; k < 64; k++) begin
-      bit [7:0] address;
-      bit [31:0] data;
-      // random start state
+    for (int k = 0; k < 8; k++) begin
       reset_traffic(100 + $urandom % 200, 1);
-      fork
-        begin
-          repeat (10 + $urandom % 30) @(posedge core_clk);
-          if ($urandom % 2)
-            set_clear_depth(32'h3E00_0000 + ($urandom % 32'h0180_0000));
-          else
-            set_func(3'($urandom));
-        end
-      join
-      cycles(50 + $urandom % 300);
-      case (k % 4)
-        0: address = ADDR_FUNC;
-        1: address = ADDR_CLEAR_DEPTH;
-        2: address = ADDR_QUADS;
-        default: address = ADDR_STATUS;
-      endcase
-      data = (address == ADDR_FUNC) ? 32'($urandom % 8) : 32'h3E00_0000 + ($urandom % 32'h0180_0000);
-      // both resets swept over the access, one core cycle a step
-      fork
-        begin
-          bit [31:0] read_data;
-          bit error;
-          bit aborted;
-          // The order of a FUNC write against quads accepted during it is
-          // free, so the quads wait for every swept write.
-          if (k % 4 < 2)
-            hold_quads();
-          apb_lock();
-          apb_access(k % 4 < 2, address, data, read_data, error, aborted);
-          apb_unlock();
-          if (k % 4 < 2)
-            release_quads();
-        end
-        begin
-          @(posedge apb_clk);
-          #(1.2 + 1.3 * k);
-          both_resets();
-        end
-      join
-      first_access_after_reset(ADDR_FUNC);
-      apb_check(ADDR_CLEAR_DEPTH);
-      apb_check(ADDR_QUADS);
-      apb_check(ADDR_ERRORS);
-      apb_check(ADDR_FUNC);
-      close_tile(0);
+      cycles(50 + $urandom % 200);
+      staggered_resets(0.7 + 7.3 * k);
+      settle_after_reset();
     end
+    wait_idle();
+    finish_run();
+  endtask
+
+  // test_mode high throughout, so that each reset pin acts without its synchronizer
+  task automatic run_test_mode();
+    watchdog_ns = 400000;
+    /*verilator unroll_disable*/
+    for (int link = 0; link < 3; link++)
+      set_pressure(link, PRESS_RANDOM, 80);
+
+    // traffic with stores, reloads and register reads
+    background_apb = 1;
+    fork
+      apb_background(10);
+    join_none
+    reset_traffic(1200, 1);
+    close_tile(1);
+    wait_idle();
+    background_apb = 0;
+
+    // each reset alone and both together in mid-traffic, with an access in the first cycle after
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 9; k++) begin
+      reset_traffic(200 + $urandom % 200, 1);
+      cycles(100 + $urandom % 300);
+      case (k % 3)
+        0: fork
+          core_reset((k % 2) ? 0.8 : 0.3);
+          begin
+            @(posedge core_rst_n);
+            first_access_after_reset(ADDR_QUADS);
+          end
+        join
+        1: begin
+          apb_reset_in_read();
+          first_access_after_reset(ADDR_STATUS);
+        end
+        default: begin
+          both_resets();
+          first_access_after_reset(ADDR_FUNC);
+        end
+      endcase
+      settle_after_reset();
+    end
+
+    // a whole store and reload
+    open_tile(16'd5, 0);
+    push_layer_blocks(D_0_4, 32'h0010_0000, 2);
+    close_tile(1);
+    open_tile(16'd5, 1);
+    push_layer(0, 0, 16, 16, D_0_3, 32'h0010_0000, 2);
+    close_tile(1);
     wait_idle();
     finish_run();
   endtask
@@ -2554,6 +2628,7 @@ module hiz_unit_tb;
     apb_done_error = 0;
     apb_core_reset_touch = 0;
     apb_setup_time = 0;
+    apb_done_time = 0;
     apb_setup_cycle = 0;
     func_uncertain = 0;
     clear_uncertain = 0;
@@ -2578,6 +2653,7 @@ module hiz_unit_tb;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.0;
     init_state();
+    test_mode = (test_name == "test_mode");
     model = new();
     failures = self_test();
     if (failures != 0)
@@ -2615,6 +2691,7 @@ module hiz_unit_tb;
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
       "both_resets": run_both_resets();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
