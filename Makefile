@@ -58,7 +58,7 @@ define stage
 endef
 
 .PHONY: all synth floorplan place model signoff function xprop ci ci-flow flow-targets early picture \
-	scan-flush margins correlation final-targets FORCE
+	scan-flush scan-capture margins correlation final-targets FORCE
 all: place
 
 $(BUILD)/keys/kit.key: FORCE
@@ -136,10 +136,14 @@ model:
 
 # Own checks on the final layout
 # Each covers a target that the sign-off command does not measure.
-OWN_CHECKS = scan-flush margins correlation final-targets xprop
+OWN_CHECKS = scan-flush scan-capture margins correlation final-targets xprop
 
 scan-flush: $(BUILD)/6_final.gds
 	BUILD_DIR=$(BUILD) bash tests/scan/run.sh $(BUILD)/6_final.odb 2>&1 | tee $(BUILD)/logs/scan_flush.log
+
+# Reuses the netlist and chains of scan-flush when they are newer than the database
+scan-capture: $(BUILD)/6_final.gds
+	BUILD_DIR=$(BUILD) bash tests/scan/capture.sh $(BUILD)/6_final.odb 2>&1 | tee $(BUILD)/logs/scan_capture.log
 
 margins correlation final-targets: $(BUILD)/6_final.gds
 	BUILD_DIR=$(BUILD) $(OPENROAD) -no_init -exit flow/checks/$(subst -,_,$@).tcl 2>&1 | tee $(BUILD)/logs/$@.log | grep -E '^(target|FAIL|\[ERROR)'
