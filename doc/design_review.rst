@@ -10,7 +10,8 @@ the hiz_unit interface, and any later change to the architecture is reviewed
 the same way.
 
 The tests are testbench runs, named by their plusargs, the Murphi models
-tile_link and summary_pipeline run by make model, and flow runs.
+tile_link and summary_pipeline run by make model, and flow runs, named as in
+the run table.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +64,8 @@ tile_link and summary_pipeline run by make model, and flow runs.
        reached over the crossing handshake. Each quad carries its function
        from cycle 1 to the lanes, and the clear depth is latched at each tile
        open.
-     - test=registers, test=apb_reset
+     - test=registers, test=apb_reset (writes cut in every core cycle of
+       the access)
    * - R5
      - A four-level 32-bit compare-and-select tree at about 310 ps a level
        needs about 1,430 ps with clock-to-output, masking, setup and derate,
@@ -72,7 +74,7 @@ tile_link and summary_pipeline run by make model, and flow runs.
      - The range is formed over two cycles (16 to 4, then 4 to 1), the
        summary read moves one cycle later, and the latency becomes 9 cycles
        (10 with LANES = 8).
-     - placed timing at SS in the trial netlist
+     - placed timing at SS of runs r1 to r4 (r4: -0.3 ps)
    * - R6
      - Four banks of 16.72 um and two channels of 25 um need 116.9 um, not
        the 95 um given. The 84 um banks and a 20 um strip filled 104 of
@@ -81,7 +83,8 @@ tile_link and summary_pipeline run by make model, and flow runs.
      - The bank region is about 120 um wide and the other regions narrower,
        the register files sit at y 30 to 86, and the floorplan script states
        the halo above the banks.
-     - trial floorplan and placement, legal, with the floorplan check
+     - placements of runs r1 to r4, legal, and make flow-targets on the
+       placed databases of runs r3 and r4
    * - R7
      - core_rst_n alone cuts a store after 200 depth beats. The memory
        system, which is not reset, takes the next reload request as beat 201
@@ -91,7 +94,8 @@ tile_link and summary_pipeline run by make model, and flow runs.
        sink and the tile memory system are reset with it and drop any partial
        packet, as the hiz_unit interface (Resets) and the hiz_unit integration
        notes state.
-     - test=core_reset
+     - test=core_reset (resets at 8 beats of a store and 8 of a reload,
+       then a whole store and reload)
    * - R8
      - core_rst_n falls 200 ps before an edge while quad_in_valid and
        quad_in_ready are high. The registered ready, with its synchronous
@@ -101,7 +105,9 @@ tile_link and summary_pipeline run by make model, and flow runs.
      - serious
      - Every ready and valid output is gated by its domain's reset
        synchronizer output, which asserts asynchronously.
-     - test=core_reset, test=apb_reset, test=both_resets
+     - test=core_reset, test=apb_reset, test=both_resets, test=test_mode,
+       whose monitors check every ready and valid 1 ps after each
+       assertion
    * - C1
      - Tile A is draining when tile B opens with clear, and B's pair latches
        CLEAR_DEPTH (1.0). If the banks took their clear depth from the live

@@ -49,9 +49,11 @@ Open items, each with its figure in `signoff/pending`:
   taps against about 50,000).
 
 Known weaknesses: two mutants survive, one that adds an unused bank read and one that takes
-each APB command into the core twice, which the interface's free ordering hides
-(`runs/function.rst`); the testbench judges "uncontended" latency conservatively; counter wrap,
-scan capture and test_mode are not exercised by the bench; the scan chains were stitched before
+each APB command into the core twice, and `runs/function.rst` argues that no order the interface
+allows shows either at the ports; the testbench judges "uncontended" latency conservatively;
+counter wrap and the scan capture cycle are checked only on the final netlist by `make
+scan-capture` (outside CI), since no bench run can count to 2^32, and the bench covers
+test_mode in one run of resets and traffic; the scan chains were stitched before
 the clock tree, so most hold buffers sit on shift paths between different clock gate copies;
 the right fifth of the core holds few cells while the logic between the banks is dense
 (`runs/r7_routed.png`).
@@ -83,6 +85,7 @@ holds the clock pins to its own limit.
 | DRC, LVS | clean | DRC 114 markers in two rules; LVS passes | r8 sign-off, open |
 | Clock skew at port registers | 50 ps (sign-off clocks check) | 93 ps at SS | r8 sign-off, open |
 | Scan shift and flush | every chain | all 8 chains pass on the final database | r8 |
+| Scan capture against the RTL | every chain | 9,510 flops match, all six counters wrap | r8 |
 | Early sign-off on the placed database | passes | PARTIAL, every judged check passes | r6 |
 
 ## Using the repository
@@ -93,7 +96,7 @@ holds the clock pins to its own limit.
 | `make synth`, `make floorplan`, `make place` | the flow stages, each writing its database under `build/hiz_unit` |
 | `make model` | the two Murphi models (needs Debian's `rumur`), outside CI |
 | `make cts`, `make route`, `make final` | clock tree, global and detailed routing, fill, extraction and GDS |
-| `make signoff` | the whole flow from a clean checkout to GDS, the own checks (scan shift simulation, four-state reset check, stage margins, correlation, cell count and SLVT share), then `signoff run signoff/hiz_unit.toml`, outside CI |
+| `make signoff` | the whole flow from a clean checkout to GDS, the own checks (scan shift and capture simulations, four-state reset check, stage margins, correlation, cell count and SLVT share), then `signoff run signoff/hiz_unit.toml`, outside CI |
 
 The test command is `make ci`, which `.ci/run` calls.
 

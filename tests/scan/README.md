@@ -89,3 +89,56 @@ SCAN FAIL
 ```
 
 Both runs exited with 1.
+
+# Scan capture simulation
+
+`capture.sh` checks the capture cycle that the shift simulation leaves out. It loads a state
+through every chain of the gate-level netlist, lets one functional edge of each clock capture
+with scan_en low, unloads the chains and compares every flop with the RTL started from the same
+state. It is run by `make scan-capture` on `build/hiz_unit/6_final.odb`, and by `make signoff`
+after `scan-flush`.
+
+```
+BUILD_DIR=build/hiz_unit bash tests/scan/capture.sh build/hiz_unit/6_final.odb [+seed=N]
+```
+
+It takes the netlist, cell models and `chains.txt` of `run.sh` from `$SCAN_DIR`, and runs
+`run.sh` first when they are missing, older than the database or traced from another netlist.
+Its output goes to `$SCAN_DIR/capture`. It exits non-zero when a flop differs, a step fails or
+a file is missing.
+
+## How it works
+
+1. `capture.tcl` maps each chained flop to its RTL register by the name that synthesis gave it
+   (`u_apb_registers/quads[5]$_SDFF_PP0_` is `u_apb_registers.quads[5]`) and writes the load
+   pattern, the inversions before and after each flop and the RTL assignments.
+2. `capture_tb.v` holds the netlist, renamed `hiz_unit_gates`, and the RTL side by side, both
+   with test_mode high, both resets inactive and the same random functional inputs.
+3. Every flop gets a random bit from `+seed` (1 by default), except that each of the six counters
+   is loaded with ffffffff and its event register set, the counter clear is 0 and the result
+   buffer is empty. The load is read back from every flop.
+4. The RTL copy is given the same state, and the eight macro models of both copies the same
+   random words and read registers, since neither is on a chain.
+5. One core_clk edge and then one apb_clk edge reach both copies with scan_en low. Each flop of
+   the netlist must then equal its RTL register, and each counter must have wrapped to its
+   event count (QUADS, CULLED, STORED and RELOADED to 0, PASSED to 15, ERRORS to 2).
+6. The chains are shifted out, and each scan_out bit must equal the RTL value of the flop it
+   carries, with the inversions after that flop.
+
+Synthesis recodes the streamer's phase register as one-hot (12 flops for 4 RTL bits). Its flops
+are loaded with 0 and the RTL copy with the unused code 12, so that no state decode is true on
+either side, and neither is compared. Synthesis also made two flops of its own in the result
+buffer (`u_result_output/_1265_` and `_1266_`), which are loaded and shifted but not compared.
+The empty buffer keeps them out of every compared flop.
+
+## Results
+
+| Database | Flops compared | Differences (capture, unload) | Counters wrapped | Run time |
+|---|---|---|---|---|
+| r8 6_final, seed 1 | 9,510 of 9,524 | 0, 0 | all six | 667 s, 227 s of it the flush |
+| r8 6_final, seed 7 | 9,510 of 9,524 | 0, 0 | all six | 282 s, reusing the flush |
+| r8 6_final.v with the D of `u_apb_registers/passed[0]` on its own QN, seed 1 | 9,510 of 9,524 | 1, 1 (that flop), CAPTURE FAIL, exit 1 | all six | 622 s |
+
+Not covered: timing of the capture paths (zero delay), the four reset synchronizer flops, which
+are on no chain and are bypassed by test_mode, and any functional state that the random load
+does not reach.
