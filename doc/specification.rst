@@ -614,20 +614,34 @@ All paths are budgeted against 1,000 - 30 = 970 ps at SS.
 Range tree
 ~~~~~~~~~~
 
-One 32-bit compare-and-select level costs about 310 ps at SS (estimate). A
-tree over 16 samples has four levels, 1,240 ps, and with the clock-to-output,
-the coverage masking, the setup and the 5% derate it comes to about 1,430 ps,
-well over 970 ps. We split it into two stages of two levels each. Our first estimate put the normalization into range 1 as well, at about
-55 (clock-to-output) + 80 (normalization) + 50 (masking) + 620 + 20 (setup)
-= 825 ps, or 865 ps with derate. Placed timing of the first RTL missed there
-by 92 ps, so the RTL now normalizes in cycle 1, behind the west port
-register, and carries 30-bit normalized words. The maximum tree compares
-each sample's floor code with a bit that says whether its low ten bits are
-nonzero, which orders samples exactly as their ceil codes do, and the one
-20-bit increment that forms ceil() is done on the quad's maximum in
-cycle 4. Range 2 then costs about 55 + 620 + 20 = 695 ps, about 730 ps with
-derate. In run r4 (``runs/r4.rst``) no path of the range tree is among the
-failing ones.
+The range stages reduce the 16 samples to one minimum and one maximum per
+pixel (range 1, cycle 2) and the four pixels to qlo and qhi (range 2,
+cycle 3). The RTL normalizes in cycle 1, behind the west port register, and
+carries 30-bit normalized words. The maximum compares each sample's floor
+code with a bit that says whether its low ten bits are nonzero, which orders
+samples exactly as their ceil codes do, and the one 20-bit increment that
+forms ceil() is done on the quad's maximum in cycle 4.
+
+A tree of 2:1 compare-and-select levels needs two levels for each 4 to 1
+reduction, and range 1 also needs the coverage masking in front of the first
+level. In run r8 that was the thinnest path of the block. A coverage bit
+drove 41 masking selects, and with two 20-bit compare and select levels
+behind it the path from s2_coverage to s3_pixel_top had 13.3 ps of setup
+slack after placement. Range 2 had 66.4 ps.
+
+Each 4 to 1 reduction is now one level of parallel compares and a one-hot
+select. Each of the six pairs among four values is compared once, and a
+value is selected when it is covered and beats every other covered value,
+the lower index winning a tie. The result is an AND-OR of the four values,
+and the coverage enters only the select terms, never the compares. For
+example, take the codes 7, 3, 3 and 9 with sample 0 not covered. Sample 1
+beats sample 2 on the tie and sample 3 on its value, so the minimum is 3,
+and sample 3 alone beats both others for the maximum. With no sample
+covered the minimum is the all-ones code and the maximum 0, which lose to
+every covered pixel in range 2.
+
+The reduction takes twice the compares of a tree (six instead of three), but
+the tree's second select level and the masking selects go.
 
 Memory paths
 ~~~~~~~~~~~~

@@ -1,9 +1,11 @@
 // The quad's depth range over its covered samples. Stage 2 reduces the
 // samples to one minimum and one maximum per pixel, and stage 3 reduces the
-// four pixels to the quad's range. The minimum is taken over floor codes and
-// the maximum over the floor code with a fraction bit appended, which orders
-// samples as their ceiling codes do, so the ceiling's increment is made once,
-// on the quad's maximum, in stage 4.
+// four pixels to the quad's range. Each 4 to 1 reduction is one level of
+// parallel compares and a one-hot select, and the coverage enters only the
+// select. The minimum is taken over floor codes and the maximum over the
+// floor code with a fraction bit appended, which orders samples as their
+// ceiling codes do, so the ceiling's increment is made once, on the quad's
+// maximum, in stage 4.
 module depth_range (
     input              clk,
     input              rst_n,
@@ -45,43 +47,70 @@ module depth_range (
 
 localparam [19:0] CODE_NONE = 20'hFFFFF;
 
-function [19:0] min_code;
-    input [19:0] a;
-    input [19:0] b;
+// Lowest and highest of four
+// Every pair is compared once, and a value is selected when it is covered and
+// beats every other covered value, the lower index winning a tie. The select
+// is one-hot, so an AND-OR replaces a second compare level. With no value
+// covered the lowest is CODE_NONE and the highest 0, which lose to any
+// covered value in the next reduction.
+function [19:0] lowest;
+    input [79:0] values;
+    input [3:0]  covered;
+    integer      i;
+    integer      j;
+    reg          wins;
     begin
-        min_code = (a < b) ? a : b;
+        lowest = (covered == 4'd0) ? CODE_NONE : 20'd0;
+        for (i = 0; i < 4; i = i + 1) begin
+            wins = covered[i];
+            for (j = 0; j < 4; j = j + 1) begin
+                if (j < i)
+                    wins = wins & (~covered[j] | (values[20 * i +: 20] < values[20 * j +: 20]));
+                else if (j > i)
+                    wins = wins & (~covered[j] | ~(values[20 * j +: 20] < values[20 * i +: 20]));
+            end
+            lowest = lowest | ({20{wins}} & values[20 * i +: 20]);
+        end
     end
 endfunction
 
-function [20:0] max_code;
-    input [20:0] a;
-    input [20:0] b;
+function [20:0] highest;
+    input [83:0] values;
+    input [3:0]  covered;
+    integer      i;
+    integer      j;
+    reg          wins;
     begin
-        max_code = (a > b) ? a : b;
+        highest = 21'd0;
+        for (i = 0; i < 4; i = i + 1) begin
+            wins = covered[i];
+            for (j = 0; j < 4; j = j + 1) begin
+                if (j < i)
+                    wins = wins & (~covered[j] | (values[21 * i +: 21] > values[21 * j +: 21]));
+                else if (j > i)
+                    wins = wins & (~covered[j] | ~(values[21 * j +: 21] > values[21 * i +: 21]));
+            end
+            highest = highest | ({21{wins}} & values[21 * i +: 21]);
+        end
     end
 endfunction
 
-// Stage 2: round, 16 to 4
+// Stage 2: 16 to 4
 reg [319:0] sample_low;
 reg [335:0] sample_top;
 reg [79:0]  pixel_low;
 reg [83:0]  pixel_top;
-integer     i;
+integer     s;
 integer     p;
 
 always @(*) begin
-    for (i = 0; i < 16; i = i + 1) begin
-        if (s2_coverage[i]) begin
-            sample_low[20 * i +: 20] = s2_depth[30 * i + 10 +: 20];
-            sample_top[21 * i +: 21] = {s2_depth[30 * i + 10 +: 20], s2_depth[30 * i +: 10] != 10'd0};
-        end else begin
-            sample_low[20 * i +: 20] = CODE_NONE;
-            sample_top[21 * i +: 21] = 21'd0;
-        end
+    for (s = 0; s < 16; s = s + 1) begin
+        sample_low[20 * s +: 20] = s2_depth[30 * s + 10 +: 20];
+        sample_top[21 * s +: 21] = {s2_depth[30 * s + 10 +: 20], s2_depth[30 * s +: 10] != 10'd0};
     end
     for (p = 0; p < 4; p = p + 1) begin
-        pixel_low[20 * p +: 20] = min_code(min_code(sample_low[80 * p +: 20], sample_low[80 * p + 20 +: 20]), min_code(sample_low[80 * p + 40 +: 20], sample_low[80 * p + 60 +: 20]));
-        pixel_top[21 * p +: 21] = max_code(max_code(sample_top[84 * p +: 21], sample_top[84 * p + 21 +: 21]), max_code(sample_top[84 * p + 42 +: 21], sample_top[84 * p + 63 +: 21]));
+        pixel_low[20 * p +: 20] = lowest(sample_low[80 * p +: 80], s2_coverage[4 * p +: 4]);
+        pixel_top[21 * p +: 21] = highest(sample_top[84 * p +: 84], s2_coverage[4 * p +: 4]);
     end
 end
 
@@ -131,8 +160,8 @@ end
 assign s3_block = {s3_y[3:1], s3_x[3:1]};
 
 // Stage 3: 4 to 1
-wire [19:0] quad_low = min_code(min_code(s3_pixel_low[19:0], s3_pixel_low[39:20]), min_code(s3_pixel_low[59:40], s3_pixel_low[79:60]));
-wire [20:0] quad_top = max_code(max_code(s3_pixel_top[20:0], s3_pixel_top[41:21]), max_code(s3_pixel_top[62:42], s3_pixel_top[83:63]));
+wire [19:0] quad_low = lowest(s3_pixel_low, 4'hF);
+wire [20:0] quad_top = highest(s3_pixel_top, 4'hF);
 wire        s4_clk;
 
 clock_gate u_s4_gate (
