@@ -8,6 +8,7 @@
     "rtl/regfile_64x64.v",
     "rtl/quad_input.v",
     "rtl/depth_range.v",
+    "rtl/summary_select.v",
     "rtl/block_test.v",
     "rtl/summary_store.v",
     "rtl/quad_queue.v",

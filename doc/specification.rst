@@ -118,12 +118,14 @@ take its read in the next cycle and the output ready.
      - 3
      - range 2
      - Minimum and maximum, 4 to 1, giving qlo and qhi. The summary word and
-       its block-valid bit return and are registered.
+       its block-valid bit return. The fallback summary is taken from the
+       history register, the merge register or the memory and registered.
    * - 4
      - 4
      - test and merge
-     - The registered or forwarded summary is tested against qlo and qhi,
-       and the block's new summary is registered in the merge register.
+     - The fallback summary, or the merge register when the quad just ahead
+       hit the same block, is tested against qlo and qhi, and the block's new
+       summary is registered in the merge register.
    * - 5
      - 5
      - queue
@@ -161,10 +163,19 @@ The merge of cycle 4 reads the summary that the previous quad left in the
 merge register, so the loop from the merge register back to itself must
 close in one cycle. It starts and ends at flops. The register file's
 clock-to-output lies outside it, because the summary word is registered at
-the end of cycle 3, and the forwarding matches are computed in cycle 3 from
-registered pair and block numbers. What remains on the loop is a 4:1
-forwarding select, one level of 20-bit compares and the select of the new
-summary word.
+the end of cycle 3, together with anything forwarded from the two older
+quads (see Forwarding). What remains on the loop is a 2:1 select between the
+merge register and that fallback register, one level of 20-bit compares and
+the select of the new summary word.
+
+Whether quad k takes the merge register depends on the test of quad k - 1,
+which ends in the same cycle. We register that choice (use_merge) at the end
+of cycle 3 from the match of the two quads' pair and block and the reject of
+quad k - 1, so in cycle 4 it comes straight from a flop. It is kept in eight
+copies, each driving 15 or 16 of the 124 selects, and each copy sits in a
+summary_select instance, which keeps synthesis from merging them. In run r8
+the merge register's valid bit and the match drove all 124 selects through a
+buffer tree, and the select was reached 320 ps after the clock edge.
 
 We keep only one compare level on the loop by splitting the bound. The
 upper bound zhi is pmax, zmax or their maximum depending on the mask, so a
@@ -172,33 +183,6 @@ test such as qlo >= zhi is formed as parallel compares of qlo with zmax and
 with pmax, combined with the two mask flags (all covered bits set, none set).
 The merge compares (min with zmin, max with pmax and zmax) run in parallel
 with the test, and the full-mask check is a 64-bit AND of mask | C.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20
-
-   * - Summary loop at SS (estimate)
-     - ps
-   * - clock-to-output of the merge register
-     - 55
-   * - forwarding select, 4:1 over 124 bits
-     - 60
-   * - 20-bit compare level with the mask flags
-     - 310
-   * - reject and full-mask combine
-     - 50
-   * - select of the new word, with its 124-bit fanout
-     - 80
-   * - setup
-     - 20
-   * - 5% derate on the above
-     - 30
-   * - total, against 970 ps (period less 30 ps uncertainty)
-     - 605
-
-The 310 ps is the figure for a 32-bit compare-and-select level, so it is
-pessimistic for 20 bits. The loop is confirmed in placed timing at SS in the
-trial netlist.
 
 Forwarding
 ~~~~~~~~~~
@@ -211,22 +195,33 @@ on the same edge as quad k reads. The macro model returns the old word in
 that case and the RTL never depends on it, so three previous quads can be
 missing from the memory.
 
-At quad k's merge in cycle k + 4, those three quads sit in the merge register
-(k - 1) and two history registers (k - 2 and k - 3). The merge takes the
-block's summary from the youngest of them that matches on pair and block, or
-else from the memory. The youngest wins because each merged summary already
-includes every older one. The pair is part of the match because the two pairs
-swap roles at a tile open while quads of the old tile are still in the front
-end, so block 5 of the old tile must never forward into block 5 of the new
-one. The block-valid bit is forwarded with the word, so a forwarded summary
-overrides a block that still reads as clear.
+In cycle k + 3, while quad k is in stage 3, quad k - 2 is in the merge
+register and quad k - 3 in the history register. Quad k is matched against
+both on pair and block, and the younger one that matches, or else the
+memory word, is registered as its fallback summary. In cycle k + 4 the merge
+takes the merge register, which now holds quad k - 1, if that quad hit the
+same pair and block, and the fallback summary otherwise. The youngest wins
+because each merged summary already includes every older one. The window is
+the same three quads as with a merge register and two history registers
+matched in cycle k + 4, and it needs one 124-bit register less.
 
-For example, quads A, X, Y and D are accepted in cycles 0 to 3, and A and D hit
-block 5 of the same pair. At D's merge in cycle 7, A's summary is in the
-second history register and is taken, because X and Y do not match.
+The pair is part of the match because the two pairs swap roles at a tile
+open while quads of the old tile are still in the front end, so block 5 of
+the old tile must never forward into block 5 of the new one. The block-valid
+bit is forwarded with the word, so a forwarded summary overrides a block
+that still reads as clear.
 
-A rejected quad leaves the summary unchanged. Its merge register holds the
-summary it read, which is still the latest one and is safe to forward.
+For example, quads A, X, Y and D are accepted in cycles 0 to 3, and A and D
+hit block 5 of the same pair. In cycle 6, D is in stage 3, X in the merge
+register and A in the history register, so A's summary becomes D's fallback
+summary. In cycle 7, Y in the merge register does not match either, and D's
+merge takes A's summary.
+
+A rejected quad leaves the summary unchanged. Its merge register is marked
+not valid, so it is neither written nor forwarded, and the history register
+keeps the older summary. A later quad of the same block then forwards from
+the older quad or reads the memory, which is where the rejected quad found
+its summary.
 
 Credit loop and queue depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

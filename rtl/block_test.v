@@ -1,8 +1,9 @@
 // Hierarchical test and summary merge of stage 4. A quad reads its block's
 // summary at the end of stage 2 and writes it back at the end of stage 5, so
-// the three quads ahead of it may not be in the memory yet. Their summaries
-// sit in the merge register and two history registers, and the youngest one
-// of the same pair and block replaces the memory word.
+// the three quads ahead of it may not be in the memory yet. In stage 3 we
+// pick the younger of the two older ones that matches, or else the memory
+// word, and register it as the fallback summary. In stage 4 the merge
+// register replaces it when the quad just ahead hit the same pair and block.
 module block_test (
     input             clk,
     input             rst_n,
@@ -53,61 +54,71 @@ reg        history1_pair;
 reg [5:0]  history1_block;
 reg [59:0] history1_range;
 reg [63:0] history1_mask;
-reg [59:0] history2_range;
-reg [63:0] history2_mask;
 
-// Forwarding matches, prepared in stage 3
-// The quad now in stage 4 reaches the merge register next cycle and the
-// merge register moves to history 1, so the address compares are made one
-// cycle early and only the merge register's valid is left for stage 4.
-reg match_merge;
-reg match_history1;
-reg match_history2;
+// Fallback summary, picked in stage 3
+// While quad k is in stage 3, quad k - 2 is in the merge register and quad
+// k - 3 in history 1. We match both here and register the younger match, or
+// else the memory word, so stage 4 keeps only a 2:1 select between the merge
+// register and this register.
+wire [6:0] s3_key = {s3_pair, s3_block};
+wire       s3_read = s3_valid & s3_live;
+wire       match_two_ahead = s3_read & merge_valid & (s3_key == {merge_pair, merge_block});
+wire       match_three_ahead = s3_read & history1_valid & (s3_key == {history1_pair, history1_block});
+reg [59:0] fallback_range;
+reg [63:0] fallback_mask;
+wire       fallback_clk;
 
-always @(posedge clk) begin
-    match_merge <= s3_valid & s3_live & s4_valid & s4_live & ({s3_pair, s3_block} == {s4_pair, s4_block});
-    match_history1 <= s3_valid & s3_live & merge_valid & ({s3_pair, s3_block} == {merge_pair, merge_block});
-    match_history2 <= s3_valid & s3_live & history1_valid & ({s3_pair, s3_block} == {history1_pair, history1_block});
-end
-
-// Memory summary
-reg [59:0] memory_range;
-reg [63:0] memory_mask;
-wire       summary_clk;
-
-clock_gate u_summary_gate (
+clock_gate u_fallback_gate (
     .clk         (clk),
-    .enable      (s3_valid & s3_live),
+    .enable      (s3_read),
     .test_enable (scan_en),
-    .gclk        (summary_clk)
+    .gclk        (fallback_clk)
 );
 
-always @(posedge summary_clk) begin
-    memory_range <= front_range;
-    memory_mask <= front_mask;
-end
-
-// Forwarding select, youngest first
-wire        use_merge = match_merge & merge_valid;
-reg  [59:0] range;
-reg  [63:0] mask;
-
-always @(*) begin
-    if (use_merge) begin
-        range = merge_range;
-        mask = merge_mask;
-    end else if (match_history1) begin
-        range = history1_range;
-        mask = history1_mask;
-    end else if (match_history2) begin
-        range = history2_range;
-        mask = history2_mask;
+always @(posedge fallback_clk) begin
+    if (match_two_ahead) begin
+        fallback_range <= merge_range;
+        fallback_mask <= merge_mask;
+    end else if (match_three_ahead) begin
+        fallback_range <= history1_range;
+        fallback_mask <= history1_mask;
     end else begin
-        range = memory_range;
-        mask = memory_mask;
+        fallback_range <= front_range;
+        fallback_mask <= front_mask;
     end
 end
 
+// Merge register forwarding
+// The select of the quad just ahead is registered directly, in eight copies
+// of 15 or 16 selects each, which keeps the loop's own register off a 124-bit
+// fan-out. Each copy lives in a summary_select instance, so synthesis
+// keeps them apart.
+wire         match_merge = s3_read & s4_valid & s4_live & (s3_key == {s4_pair, s4_block});
+wire         use_merge_next = match_merge & ~s4_reject;
+wire [123:0] merge_word = {merge_mask, merge_range};
+wire [123:0] fallback_word = {fallback_mask, fallback_range};
+wire [123:0] summary_word;
+
+genvar c;
+generate
+    for (c = 0; c < 8; c = c + 1) begin : gen_select
+        localparam LOW = 124 * c / 8;
+        localparam HIGH = 124 * (c + 1) / 8;
+
+        summary_select #(
+            .WIDTH (HIGH - LOW)
+        ) u_select (
+            .clk      (clk),
+            .use_next (use_merge_next),
+            .merge    (merge_word[HIGH-1:LOW]),
+            .fallback (fallback_word[HIGH-1:LOW]),
+            .summary  (summary_word[HIGH-1:LOW])
+        );
+    end
+endgenerate
+
+wire [59:0] range = summary_word[59:0];
+wire [63:0] mask = summary_word[123:60];
 wire [19:0] zmin = range[19:0];
 wire [19:0] zmax = range[39:20];
 wire [19:0] pmax = range[59:40];
@@ -172,7 +183,6 @@ end
 // Merge and history registers
 wire merge_clk;
 wire history1_clk;
-wire history2_clk;
 
 clock_gate u_merge_gate (
     .clk         (clk),
@@ -186,13 +196,6 @@ clock_gate u_history1_gate (
     .enable      (merge_valid),
     .test_enable (scan_en),
     .gclk        (history1_clk)
-);
-
-clock_gate u_history2_gate (
-    .clk         (clk),
-    .enable      (history1_valid),
-    .test_enable (scan_en),
-    .gclk        (history2_clk)
 );
 
 always @(posedge clk) begin
@@ -217,11 +220,6 @@ always @(posedge history1_clk) begin
     history1_block <= merge_block;
     history1_range <= merge_range;
     history1_mask <= merge_mask;
-end
-
-always @(posedge history2_clk) begin
-    history2_range <= history1_range;
-    history2_mask <= history1_mask;
 end
 
 endmodule
