@@ -130,7 +130,9 @@ take its read in the next cycle and the output ready.
      - 5
      - queue
      - The merge register writes the summary memory. The quad enters the
-       queue, or passes straight through when the queue is empty.
+       queue, or passes straight through when the queue is empty. Its test
+       result is held in a register of the queue and reaches the entry at the
+       end of the cycle.
    * - 6
      - 6
      - bank read
@@ -152,9 +154,14 @@ take its read in the next cycle and the output ready.
 
 The uncontended latency is therefore 9 cycles with LANES = 16 and 10 with
 LANES = 8. The specification's limit is 12, which leaves three cycles of
-margin (two with LANES = 8). Neither the latency nor the summary loop can
-take another stage, because the shader dispatcher fixes the first and the
-second must accept a same-block quad in every cycle.
+margin (two with LANES = 8), so a path outside the summary loop can be given
+a stage of its own where it needs one. A stage in front of the queue also
+lengthens the credit loop by one cycle, which costs one credit and one queue
+entry, and a stage between the summary read and the merge widens the
+forwarding window by one quad. The summary loop itself cannot take a stage,
+because it must accept a same-block quad in every cycle. The pipeline above
+adds none. The range stages and the test were shortened instead, as the
+sections below explain.
 
 Summary loop
 ~~~~~~~~~~~~
@@ -183,6 +190,10 @@ test such as qlo >= zhi is formed as parallel compares of qlo with zmax and
 with pmax, combined with the two mask flags (all covered bits set, none set).
 The merge compares (min with zmin, max with pmax and zmax) run in parallel
 with the test, and the full-mask check is a 64-bit AND of mask | C.
+
+The test result leaves the loop only through registers. Besides the merge
+register's valid bit and the eight use_merge copies, the queue keeps its own
+copy for the entries (see Credit loop and queue depth).
 
 Forwarding
 ~~~~~~~~~~
@@ -228,12 +239,12 @@ Credit loop and queue depth
 
 quad_in_ready is a registered credit, so it never depends on the queue in
 the same cycle and the west port budget is kept. Every accepted quad or tile
-command takes a credit at acceptance in cycle 0. It reaches the queue in
-cycle 5 and leaves it at the end of cycle 5 at the earliest, which returns
-the credit to the counter at that edge. The registered ready can use the
-returned credit from cycle 6. One credit therefore serves one acceptance
-every six cycles, so six credits are needed for an acceptance in every
-cycle.
+command takes a credit at acceptance in cycle 0. Its payload is written to
+the queue at the end of cycle 4, so it is in the queue in cycle 5 and leaves
+at the end of cycle 5 at the earliest, which returns the credit to the
+counter at that edge. The registered ready can use the returned credit from
+cycle 6. One credit therefore serves one acceptance every six cycles, so six
+credits are needed for an acceptance in every cycle.
 
 A quad holding a credit is in stages 1 to 4 or in the queue. When the back
 end stalls, all six credited quads can end up in the queue, so the queue has
@@ -244,6 +255,14 @@ every six cycles, a throughput of 67%.
 Each queue entry holds the quad's payload (depth, coverage, position, FUNC),
 its test result, and for a tile command its fields and the clear depth that
 its pair latched at the open.
+
+The test result is the last signal of the summary loop, and the entries are
+spread over the bank region next to the lanes that use them. The queue
+therefore registers the result first, beside the test, and writes it to the
+entry one cycle after the payload. A head that moves to the issue register
+in cycle 5 takes the result from that register instead. The payload still
+leaves at the end of cycle 5 at the earliest, so the credit loop keeps its
+six cycles and the queue its six entries.
 
 Back-end schedule
 ~~~~~~~~~~~~~~~~~

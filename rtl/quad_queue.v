@@ -1,8 +1,9 @@
 // Queue between the front end and the back end, and the back end's issue
 // stage. Stage 4 writes one entry in any cycle, and the head moves to the
-// issue register at the end of stage 5, which returns its credit. The issue
-// register fires when its bank slot, the output and the bank state allow it,
-// so every entry costs exactly its stated number of cycles.
+// issue register at the end of stage 5, which returns its credit. The entry's
+// test result follows one cycle after its payload. The issue register fires
+// when its bank slot, the output and the bank state allow it, so every entry
+// costs exactly its stated number of cycles.
 module quad_queue #(
     parameter LANES = 16,
     parameter DEPTH = 6
@@ -45,11 +46,11 @@ module quad_queue #(
     output             result_issue
 );
 
-localparam WIDTH = 512;
+localparam WIDTH = 511;
 localparam [2:0] LAST = DEPTH - 1;
 
-// Entry: depth, coverage, func, y, x, flag, close, open, tested, quad
-wire [WIDTH-1:0] s4_entry = {s4_depth, s4_coverage, s4_func, s4_y, s4_x, s4_flag, s4_close, s4_open, s4_live & ~s4_reject, s4_quad};
+// Entry: depth, coverage, func, y, x, flag, close, open, quad
+wire [WIDTH-1:0] s4_entry = {s4_depth, s4_coverage, s4_func, s4_y, s4_x, s4_flag, s4_close, s4_open, s4_quad};
 
 // Storage
 reg  [2:0]       write_pointer;
@@ -78,9 +79,33 @@ generate
     end
 endgenerate
 
+// Test results
+// The test result comes out of the summary loop late in stage 4, too late to
+// reach entries spread over the bank region in the same cycle. We register it
+// here and write it to its entry one cycle after the payload, and a pop in
+// that cycle takes it from the register.
+reg              late_valid;
+reg  [2:0]       late_pointer;
+reg              late_tested;
+reg  [DEPTH-1:0] entry_tested;
+
+always @(posedge clk) begin
+    late_pointer <= write_pointer;
+    late_tested <= s4_live & ~s4_reject;
+end
+
+always @(posedge clk) begin
+    if (late_valid)
+        entry_tested[late_pointer] <= late_tested;
+end
+
+wire late_head = late_valid & (late_pointer == read_pointer);
+wire head_tested = late_head ? late_tested : entry_tested[read_pointer];
+
 // Issue register
 reg              issue_valid;
 reg  [WIDTH-1:0] issue_entry;
+reg              issue_tested_q;
 wire             fire;
 wire             pop = (count != 3'd0) & (~issue_valid | fire);
 wire             issue_clk;
@@ -94,6 +119,7 @@ clock_gate u_issue_gate (
 
 always @(posedge issue_clk) begin
     issue_entry <= storage[WIDTH * read_pointer +: WIDTH];
+    issue_tested_q <= head_tested;
 end
 
 always @(posedge clk) begin
@@ -102,6 +128,7 @@ always @(posedge clk) begin
         read_pointer <= 3'd0;
         count <= 3'd0;
         issue_valid <= 1'b0;
+        late_valid <= 1'b0;
     end else begin
         if (s4_valid)
             write_pointer <= (write_pointer == LAST) ? 3'd0 : write_pointer + 3'd1;
@@ -109,6 +136,7 @@ always @(posedge clk) begin
             read_pointer <= (read_pointer == LAST) ? 3'd0 : read_pointer + 3'd1;
         count <= count + {2'd0, s4_valid} - {2'd0, pop};
         issue_valid <= pop | (issue_valid & ~fire);
+        late_valid <= s4_valid;
     end
 end
 
@@ -116,15 +144,15 @@ assign credit_return = pop;
 
 // Issue fields
 assign issue_quad = issue_entry[0];
-assign issue_tested = issue_entry[1];
-wire   issue_open = issue_entry[2];
-assign issue_close = issue_entry[3];
-assign issue_flag = issue_entry[4];
-assign issue_x = issue_entry[8:5];
-assign issue_y = issue_entry[12:9];
-assign issue_func = issue_entry[15:13];
-assign issue_coverage = issue_entry[31:16];
-assign issue_depth = issue_entry[511:32];
+assign issue_tested = issue_tested_q;
+wire   issue_open = issue_entry[1];
+assign issue_close = issue_entry[2];
+assign issue_flag = issue_entry[3];
+assign issue_x = issue_entry[7:4];
+assign issue_y = issue_entry[11:8];
+assign issue_func = issue_entry[14:12];
+assign issue_coverage = issue_entry[30:15];
+assign issue_depth = issue_entry[510:31];
 
 // Bank slots
 // A tested quad reads its bank when it fires and writes it two cycles later
