@@ -21,6 +21,7 @@ module block_test (
     input             s4_pair,
     input      [3:0]  s4_x,
     input      [3:0]  s4_y,
+    input      [3:0]  s4_quarter,
     input      [2:0]  s4_func,
     input      [15:0] s4_coverage,
     input      [19:0] s4_low,
@@ -47,7 +48,6 @@ wire [5:0] s4_block = {s4_y[3:1], s4_x[3:1]};
 
 // Ceiling code of the quad's maximum
 assign s4_high = s4_top[20:1] + {19'd0, s4_top[0]};
-wire [1:0] s4_quarter = {s4_y[0], s4_x[0]};
 
 reg        history1_valid;
 reg        history1_pair;
@@ -124,7 +124,9 @@ wire [19:0] zmax = range[39:20];
 wire [19:0] pmax = range[59:40];
 
 // Coverage in block mask bits
-wire [63:0] placed = {s4_coverage & {16{s4_quarter == 2'd3}}, s4_coverage & {16{s4_quarter == 2'd2}}, s4_coverage & {16{s4_quarter == 2'd1}}, s4_coverage & {16{s4_quarter == 2'd0}}};
+// The quad's quarter of the block comes one-hot from a register of its own,
+// since the mask terms behind it are on the merge's longest path.
+wire [63:0] placed = {s4_coverage & {16{s4_quarter[3]}}, s4_coverage & {16{s4_quarter[2]}}, s4_coverage & {16{s4_quarter[1]}}, s4_coverage & {16{s4_quarter[0]}}};
 
 // Test
 wire all_set = (placed & ~mask) == 64'd0;

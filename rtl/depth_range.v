@@ -38,6 +38,7 @@ module depth_range (
     output reg         s4_pair,
     output reg [3:0]   s4_x,
     output reg [3:0]   s4_y,
+    output reg [3:0]   s4_quarter,
     output reg [2:0]   s4_func,
     output reg [15:0]  s4_coverage,
     output reg [479:0] s4_depth,
@@ -187,6 +188,7 @@ always @(posedge s4_clk) begin
     s4_pair <= s3_pair;
     s4_x <= s3_x;
     s4_y <= s3_y;
+    s4_quarter <= 4'd1 << {s3_y[0], s3_x[0]};
     s4_func <= s3_func;
     s4_coverage <= s3_coverage;
     s4_depth <= s3_depth;

@@ -188,6 +188,7 @@ wire         s4_flag;
 wire         s4_pair;
 wire [3:0]   s4_x;
 wire [3:0]   s4_y;
+wire [3:0]   s4_quarter;
 wire [2:0]   s4_func;
 wire [15:0]  s4_coverage;
 wire [479:0] s4_depth;
@@ -224,6 +225,7 @@ depth_range u_depth_range (
     .s4_pair     (s4_pair),
     .s4_x        (s4_x),
     .s4_y        (s4_y),
+    .s4_quarter  (s4_quarter),
     .s4_func     (s4_func),
     .s4_coverage (s4_coverage),
     .s4_depth    (s4_depth),
@@ -267,6 +269,7 @@ block_test u_block_test (
     .s4_pair     (s4_pair),
     .s4_x        (s4_x),
     .s4_y        (s4_y),
+    .s4_quarter  (s4_quarter),
     .s4_func     (s4_func),
     .s4_coverage (s4_coverage),
     .s4_low      (s4_low),
