@@ -195,6 +195,32 @@ The test result leaves the loop only through registers. Besides the merge
 register's valid bit and the eight use_merge copies, the queue keeps its own
 copy for the entries (see Credit loop and queue depth).
 
+The table follows the worst loop path after placement at commit ff9e396
+(make place, 3_3_repair.odb, placement estimate of the wires, ideal clocks).
+It runs from one use_merge copy through the test back to another copy. The
+worst path from a merge register to a merge register has 238.9 ps of slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Summary loop at SS, use_merge copy to use_merge copy
+     - ps
+   * - clock-to-output of the copy and the buffer to its 16 loads
+     - 136
+   * - 2:1 select
+     - 82
+   * - 20-bit compares with the mask flags, reject and function combine
+     - 405
+   * - buffered reject, the match and the buffer to the eight copies
+     - 159
+   * - setup
+     - 32
+   * - total, against 970 ps (period less 30 ps uncertainty)
+     - 813
+   * - slack
+     - 157
+
 Forwarding
 ~~~~~~~~~~
 
@@ -655,7 +681,10 @@ covered the minimum is the all-ones code and the maximum 0, which lose to
 every covered pixel in range 2.
 
 The reduction takes twice the compares of a tree (six instead of three), but
-the tree's second select level and the masking selects go.
+the tree's second select level and the masking selects go. After placement
+at commit ff9e396 (make place, 3_3_repair.odb) the worst range 1 path has
+244.4 ps of setup slack and range 2 has 286.0 ps. The synthesized
+depth_range shrank from 7,611 cells in run r8 to 5,995.
 
 Memory paths
 ~~~~~~~~~~~~
