@@ -118,17 +118,21 @@ take its read in the next cycle and the output ready.
      - 3
      - range 2
      - Minimum and maximum, 4 to 1, giving qlo and qhi. The summary word and
-       its block-valid bit return and are registered.
+       its block-valid bit return. The fallback summary is taken from the
+       history register, the merge register or the memory and registered.
    * - 4
      - 4
      - test and merge
-     - The registered or forwarded summary is tested against qlo and qhi,
-       and the block's new summary is registered in the merge register.
+     - The fallback summary, or the merge register when the quad just ahead
+       hit the same block, is tested against qlo and qhi, and the block's new
+       summary is registered in the merge register.
    * - 5
      - 5
      - queue
      - The merge register writes the summary memory. The quad enters the
-       queue, or passes straight through when the queue is empty.
+       queue, or passes straight through when the queue is empty. Its test
+       result is held in a register of the queue and reaches the entry at the
+       end of the cycle.
    * - 6
      - 6
      - bank read
@@ -150,9 +154,14 @@ take its read in the next cycle and the output ready.
 
 The uncontended latency is therefore 9 cycles with LANES = 16 and 10 with
 LANES = 8. The specification's limit is 12, which leaves three cycles of
-margin (two with LANES = 8). Neither the latency nor the summary loop can
-take another stage, because the shader dispatcher fixes the first and the
-second must accept a same-block quad in every cycle.
+margin (two with LANES = 8), so a path outside the summary loop can be given
+a stage of its own where it needs one. A stage in front of the queue also
+lengthens the credit loop by one cycle, which costs one credit and one queue
+entry, and a stage between the summary read and the merge widens the
+forwarding window by one quad. The summary loop itself cannot take a stage,
+because it must accept a same-block quad in every cycle. The pipeline above
+adds none. The range stages and the test were shortened instead, as the
+sections below explain.
 
 Summary loop
 ~~~~~~~~~~~~
@@ -161,10 +170,19 @@ The merge of cycle 4 reads the summary that the previous quad left in the
 merge register, so the loop from the merge register back to itself must
 close in one cycle. It starts and ends at flops. The register file's
 clock-to-output lies outside it, because the summary word is registered at
-the end of cycle 3, and the forwarding matches are computed in cycle 3 from
-registered pair and block numbers. What remains on the loop is a 4:1
-forwarding select, one level of 20-bit compares and the select of the new
-summary word.
+the end of cycle 3, together with anything forwarded from the two older
+quads (see Forwarding). What remains on the loop is a 2:1 select between the
+merge register and that fallback register, one level of 20-bit compares and
+the select of the new summary word.
+
+Whether quad k takes the merge register depends on the test of quad k - 1,
+which ends in the same cycle. We register that choice (use_merge) at the end
+of cycle 3 from the match of the two quads' pair and block and the reject of
+quad k - 1, so in cycle 4 it comes straight from a flop. It is kept in eight
+copies, each driving 15 or 16 of the 124 selects, and each copy sits in a
+summary_select instance, which keeps synthesis from merging them. In run r8
+the merge register's valid bit and the match drove all 124 selects through a
+buffer tree, and the select was reached 320 ps after the clock edge.
 
 We keep only one compare level on the loop by splitting the bound. The
 upper bound zhi is pmax, zmax or their maximum depending on the mask, so a
@@ -173,32 +191,35 @@ with pmax, combined with the two mask flags (all covered bits set, none set).
 The merge compares (min with zmin, max with pmax and zmax) run in parallel
 with the test, and the full-mask check is a 64-bit AND of mask | C.
 
+The test result leaves the loop only through registers. Besides the merge
+register's valid bit and the eight use_merge copies, the queue keeps its own
+copy for the entries (see Credit loop and queue depth).
+
+The table follows the worst loop path after placement at commit ff9e396
+(make place, 3_3_repair.odb, placement estimate of the wires, ideal clocks).
+It runs from one use_merge copy through the test back to another copy. The
+worst path from a merge register to a merge register has 238.9 ps of slack.
+
 .. list-table::
    :header-rows: 1
    :widths: 60 20
 
-   * - Summary loop at SS (estimate)
+   * - Summary loop at SS, use_merge copy to use_merge copy
      - ps
-   * - clock-to-output of the merge register
-     - 55
-   * - forwarding select, 4:1 over 124 bits
-     - 60
-   * - 20-bit compare level with the mask flags
-     - 310
-   * - reject and full-mask combine
-     - 50
-   * - select of the new word, with its 124-bit fanout
-     - 80
+   * - clock-to-output of the copy and the buffer to its 16 loads
+     - 136
+   * - 2:1 select
+     - 82
+   * - 20-bit compares with the mask flags, reject and function combine
+     - 405
+   * - buffered reject, the match and the buffer to the eight copies
+     - 159
    * - setup
-     - 20
-   * - 5% derate on the above
-     - 30
+     - 32
    * - total, against 970 ps (period less 30 ps uncertainty)
-     - 605
-
-The 310 ps is the figure for a 32-bit compare-and-select level, so it is
-pessimistic for 20 bits. The loop is confirmed in placed timing at SS in the
-trial netlist.
+     - 813
+   * - slack
+     - 157
 
 Forwarding
 ~~~~~~~~~~
@@ -211,34 +232,45 @@ on the same edge as quad k reads. The macro model returns the old word in
 that case and the RTL never depends on it, so three previous quads can be
 missing from the memory.
 
-At quad k's merge in cycle k + 4, those three quads sit in the merge register
-(k - 1) and two history registers (k - 2 and k - 3). The merge takes the
-block's summary from the youngest of them that matches on pair and block, or
-else from the memory. The youngest wins because each merged summary already
-includes every older one. The pair is part of the match because the two pairs
-swap roles at a tile open while quads of the old tile are still in the front
-end, so block 5 of the old tile must never forward into block 5 of the new
-one. The block-valid bit is forwarded with the word, so a forwarded summary
-overrides a block that still reads as clear.
+In cycle k + 3, while quad k is in stage 3, quad k - 2 is in the merge
+register and quad k - 3 in the history register. Quad k is matched against
+both on pair and block, and the younger one that matches, or else the
+memory word, is registered as its fallback summary. In cycle k + 4 the merge
+takes the merge register, which now holds quad k - 1, if that quad hit the
+same pair and block, and the fallback summary otherwise. The youngest wins
+because each merged summary already includes every older one. The window is
+the same three quads as with a merge register and two history registers
+matched in cycle k + 4, and it needs one 124-bit register less.
 
-For example, quads A, X, Y and D are accepted in cycles 0 to 3, and A and D hit
-block 5 of the same pair. At D's merge in cycle 7, A's summary is in the
-second history register and is taken, because X and Y do not match.
+The pair is part of the match because the two pairs swap roles at a tile
+open while quads of the old tile are still in the front end, so block 5 of
+the old tile must never forward into block 5 of the new one. The block-valid
+bit is forwarded with the word, so a forwarded summary overrides a block
+that still reads as clear.
 
-A rejected quad leaves the summary unchanged. Its merge register holds the
-summary it read, which is still the latest one and is safe to forward.
+For example, quads A, X, Y and D are accepted in cycles 0 to 3, and A and D
+hit block 5 of the same pair. In cycle 6, D is in stage 3, X in the merge
+register and A in the history register, so A's summary becomes D's fallback
+summary. In cycle 7, Y in the merge register does not match either, and D's
+merge takes A's summary.
+
+A rejected quad leaves the summary unchanged. Its merge register is marked
+not valid, so it is neither written nor forwarded, and the history register
+keeps the older summary. A later quad of the same block then forwards from
+the older quad or reads the memory, which is where the rejected quad found
+its summary.
 
 Credit loop and queue depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 quad_in_ready is a registered credit, so it never depends on the queue in
 the same cycle and the west port budget is kept. Every accepted quad or tile
-command takes a credit at acceptance in cycle 0. It reaches the queue in
-cycle 5 and leaves it at the end of cycle 5 at the earliest, which returns
-the credit to the counter at that edge. The registered ready can use the
-returned credit from cycle 6. One credit therefore serves one acceptance
-every six cycles, so six credits are needed for an acceptance in every
-cycle.
+command takes a credit at acceptance in cycle 0. Its payload is written to
+the queue at the end of cycle 4, so it is in the queue in cycle 5 and leaves
+at the end of cycle 5 at the earliest, which returns the credit to the
+counter at that edge. The registered ready can use the returned credit from
+cycle 6. One credit therefore serves one acceptance every six cycles, so six
+credits are needed for an acceptance in every cycle.
 
 A quad holding a credit is in stages 1 to 4 or in the queue. When the back
 end stalls, all six credited quads can end up in the queue, so the queue has
@@ -249,6 +281,14 @@ every six cycles, a throughput of 67%.
 Each queue entry holds the quad's payload (depth, coverage, position, FUNC),
 its test result, and for a tile command its fields and the clear depth that
 its pair latched at the open.
+
+The test result is the last signal of the summary loop, and the entries are
+spread over the bank region next to the lanes that use them. The queue
+therefore registers the result first, beside the test, and writes it to the
+entry one cycle after the payload. A head that moves to the issue register
+in cycle 5 takes the result from that register instead. The payload still
+leaves at the end of cycle 5 at the earliest, so the credit loop keeps its
+six cycles and the queue its six entries.
 
 Back-end schedule
 ~~~~~~~~~~~~~~~~~
@@ -614,20 +654,37 @@ All paths are budgeted against 1,000 - 30 = 970 ps at SS.
 Range tree
 ~~~~~~~~~~
 
-One 32-bit compare-and-select level costs about 310 ps at SS (estimate). A
-tree over 16 samples has four levels, 1,240 ps, and with the clock-to-output,
-the coverage masking, the setup and the 5% derate it comes to about 1,430 ps,
-well over 970 ps. We split it into two stages of two levels each. Our first estimate put the normalization into range 1 as well, at about
-55 (clock-to-output) + 80 (normalization) + 50 (masking) + 620 + 20 (setup)
-= 825 ps, or 865 ps with derate. Placed timing of the first RTL missed there
-by 92 ps, so the RTL now normalizes in cycle 1, behind the west port
-register, and carries 30-bit normalized words. The maximum tree compares
-each sample's floor code with a bit that says whether its low ten bits are
-nonzero, which orders samples exactly as their ceil codes do, and the one
-20-bit increment that forms ceil() is done on the quad's maximum in
-cycle 4. Range 2 then costs about 55 + 620 + 20 = 695 ps, about 730 ps with
-derate. In run r4 (``runs/r4.rst``) no path of the range tree is among the
-failing ones.
+The range stages reduce the 16 samples to one minimum and one maximum per
+pixel (range 1, cycle 2) and the four pixels to qlo and qhi (range 2,
+cycle 3). The RTL normalizes in cycle 1, behind the west port register, and
+carries 30-bit normalized words. The maximum compares each sample's floor
+code with a bit that says whether its low ten bits are nonzero, which orders
+samples exactly as their ceil codes do, and the one 20-bit increment that
+forms ceil() is done on the quad's maximum in cycle 4.
+
+A tree of 2:1 compare-and-select levels needs two levels for each 4 to 1
+reduction, and range 1 also needs the coverage masking in front of the first
+level. In run r8 that was the thinnest path of the block. A coverage bit
+drove 41 masking selects, and with two 20-bit compare and select levels
+behind it the path from s2_coverage to s3_pixel_top had 13.3 ps of setup
+slack after placement. Range 2 had 66.4 ps.
+
+Each 4 to 1 reduction is now one level of parallel compares and a one-hot
+select. Each of the six pairs among four values is compared once, and a
+value is selected when it is covered and beats every other covered value,
+the lower index winning a tie. The result is an AND-OR of the four values,
+and the coverage enters only the select terms, never the compares. For
+example, take the codes 7, 3, 3 and 9 with sample 0 not covered. Sample 1
+beats sample 2 on the tie and sample 3 on its value, so the minimum is 3,
+and sample 3 alone beats both others for the maximum. With no sample
+covered the minimum is the all-ones code and the maximum 0, which lose to
+every covered pixel in range 2.
+
+The reduction takes twice the compares of a tree (six instead of three), but
+the tree's second select level and the masking selects go. After placement
+at commit ff9e396 (make place, 3_3_repair.odb) the worst range 1 path has
+244.4 ps of setup slack and range 2 has 286.0 ps. The synthesized
+depth_range shrank from 7,611 cells in run r8 to 5,995.
 
 Memory paths
 ~~~~~~~~~~~~
