@@ -11,8 +11,8 @@
     "rtl/block_test.v",
     "rtl/summary_store.v",
     "rtl/quad_queue.v",
+    "rtl/word_select.v",
     "rtl/depth_lanes.v",
-    "rtl/bank_read.v",
     "rtl/depth_banks.v",
     "rtl/tile_streamer.v",
     "rtl/result_output.v",

@@ -3,6 +3,8 @@
 // and their own clear depth, so an address that was not written since the
 // tile's open reads as the clear depth. The select is registered from the
 // bank state, and the two sides never access the banks in the same cycle.
+// The lanes register the read's hit and put the clear depth in place of an
+// unwritten word, for themselves and for the streamer.
 module depth_banks (
     input          clk,
     input          rst_n,
@@ -25,7 +27,10 @@ module depth_banks (
     input  [29:0]  open_depth,
     input          bank_apply,
 
-    output [511:0] bank_data
+    output [511:0] bank_word,
+    output         bank_take,
+    output         bank_hit,
+    output [29:0]  bank_clear
 );
 
 // Lane side
@@ -82,7 +87,6 @@ sram_256x128 u_bank3 (
 );
 
 // Valid vector
-wire        read = stream_owner ? stream_read : lane_read;
 wire        valid_set = stream_owner ? (stream_write & stream_half) : lane_write;
 reg  [255:0] valid;
 
@@ -112,18 +116,15 @@ always @(posedge clk) begin
 end
 
 // Read data
-// Each bank has its own copy of the read's valid bit in a module of its own, so that
-// synthesis keeps the four copies and each drives the 128 selects beside its macro. One
-// register for all 512 bits missed setup by 70.5 ps after a global route (run r4).
-wire read_hit = valid[address];
+// The issue rule keeps a lane read out of every cycle in which a lane write
+// lands, so the hit lookup takes the read address directly. That keeps the
+// write stage's mask test out of the lookup's path.
+wire       read = stream_owner ? stream_read : lane_read;
+wire [7:0] read_address = stream_owner ? stream_address : lane_read_address;
 
-bank_read u_read0 (.clk(clk), .read(read), .hit(read_hit), .clear_depth(clear_depth),
-                   .read_word(read_word[127:0]),   .bank_data(bank_data[127:0]));
-bank_read u_read1 (.clk(clk), .read(read), .hit(read_hit), .clear_depth(clear_depth),
-                   .read_word(read_word[255:128]), .bank_data(bank_data[255:128]));
-bank_read u_read2 (.clk(clk), .read(read), .hit(read_hit), .clear_depth(clear_depth),
-                   .read_word(read_word[383:256]), .bank_data(bank_data[383:256]));
-bank_read u_read3 (.clk(clk), .read(read), .hit(read_hit), .clear_depth(clear_depth),
-                   .read_word(read_word[511:384]), .bank_data(bank_data[511:384]));
+assign bank_word = read_word;
+assign bank_take = read;
+assign bank_hit = valid[read_address];
+assign bank_clear = clear_depth;
 
 endmodule

@@ -2,6 +2,8 @@
 // compare every covered sample in the next cycle (two cycles with 8 lanes),
 // and the write stage writes the new word and hands the result on. Every
 // entry takes the same number of stages, so results leave in issue order.
+// The lanes also put the clear depth in place of an unwritten bank word, and
+// the streamer reads the banks through that select.
 module depth_lanes #(
     parameter LANES = 16
 ) (
@@ -26,7 +28,11 @@ module depth_lanes #(
     output             lane_write,
     output     [7:0]   lane_write_address,
     output     [511:0] lane_write_data,
-    input      [511:0] bank_data,
+    input      [511:0] bank_word,
+    input              bank_take,
+    input              bank_hit,
+    input      [29:0]  bank_clear,
+    output     [511:0] bank_data,
 
     output             result_valid,
     output     [15:0]  result_mask,
@@ -58,6 +64,27 @@ endfunction
 
 assign lane_read = issue_fire & issue_tested;
 assign lane_read_address = {issue_y, issue_x};
+
+// Read hit, one copy per lane (per bank with 8 lanes)
+// The hit is held from the read, because the streamer and the 8-lane half
+// stage use the word in later cycles. Each copy drives only its own lane's
+// selects, and keep stops synthesis from merging them. A single register for
+// all 512 bits missed setup by 70.5 ps after a global route (run r4), and one
+// for each bank left 88.6 ps after placement (run b2).
+localparam COPIES = (LANES == 16) ? 16 : 4;
+
+reg [COPIES-1:0] bank_found;
+genvar           copy;
+
+generate
+    for (copy = 0; copy < COPIES; copy = copy + 1) begin : gen_found
+        (* keep *)
+        always @(posedge clk) begin
+            if (bank_take)
+                bank_found[copy] <= bank_hit;
+        end
+    end
+endgenerate
 
 // Lane stage
 reg         lane_valid;
@@ -125,25 +152,48 @@ generate
         // Bypass from the write stage
         // A tested quad may read one cycle after the previous one, before
         // that one's write lands, so it takes the pending write word when
-        // the addresses match.
-        reg          lane_bypass;
-        reg  [511:0] old_word;
+        // the addresses match. Each lane has its own copy of the bypass bit
+        // beside its selects, and keep stops synthesis from merging them.
+        wire         bypass_next = issue_fire & issue_tested & lane_valid & lane_tested & ({issue_y, issue_x} == {lane_y, lane_x});
+        reg  [15:0]  lane_bypass;
+        wire [511:0] old_word;
         reg  [511:0] new_word;
         reg  [15:0]  pass;
         wire         data_clk;
+        genvar       lane;
         integer      i;
 
-        always @(posedge clk) begin
-            lane_bypass <= issue_fire & issue_tested & lane_valid & lane_tested & ({issue_y, issue_x} == {lane_y, lane_x});
+        for (lane = 0; lane < 16; lane = lane + 1) begin : gen_lane
+            (* keep *)
+            always @(posedge clk) begin
+                lane_bypass[lane] <= bypass_next;
+            end
+
+            // The select sits in a module of its own, so that synthesis
+            // keeps the bank word one gate away from the compare. Flat, the
+            // bank word went through five levels (run b1).
+            word_select u_select (
+                .take_write  (lane_bypass[lane]),
+                .take_bank   (~lane_bypass[lane] & bank_found[lane]),
+                .take_clear  (~lane_bypass[lane] & ~bank_found[lane]),
+                .write_word  (write_data[32 * lane +: 32]),
+                .bank_word   (bank_word[32 * lane +: 32]),
+                .clear_depth (bank_clear),
+                .old_word    (old_word[32 * lane +: 32])
+            );
         end
 
         always @(*) begin
-            old_word = lane_bypass ? write_data : bank_data;
             for (i = 0; i < 16; i = i + 1) begin
                 pass[i] = lane_coverage[i] & lane_pass(lane_func, lane_depth[30 * i +: 30] < old_word[32 * i +: 30], lane_depth[30 * i +: 30] == old_word[32 * i +: 30]);
                 new_word[32 * i +: 32] = pass[i] ? {2'b00, lane_depth[30 * i +: 30]} : old_word[32 * i +: 32];
             end
         end
+
+        // The streamer owns the banks only after the close has left the
+        // write stage, and no tested quad issues after the close, so the
+        // bypass is clear whenever the streamer reads this word.
+        assign bank_data = old_word;
 
         clock_gate u_data_gate (
             .clk         (clk),
@@ -183,6 +233,16 @@ generate
         reg  [7:0]   half_mask;
         wire         half_clk;
         wire         data_clk;
+
+        reg  [511:0] bank_view;
+        integer      j;
+
+        always @(*) begin
+            for (j = 0; j < 4; j = j + 1)
+                bank_view[128 * j +: 128] = bank_found[j] ? bank_word[128 * j +: 128] : {4{2'b00, bank_clear}};
+        end
+
+        assign bank_data = bank_view;
 
         // Shared lanes
         // A tested quad blocks issue for three cycles, so the lane stage

@@ -377,6 +377,10 @@ wire [7:0]   lane_read_address;
 wire         lane_write;
 wire [7:0]   lane_write_address;
 wire [511:0] lane_write_data;
+wire [511:0] bank_word;
+wire         bank_take;
+wire         bank_hit;
+wire [29:0]  bank_clear;
 wire [511:0] bank_data;
 wire         result_valid;
 wire [15:0]  result_mask;
@@ -415,6 +419,10 @@ depth_lanes #(
     .lane_write         (lane_write),
     .lane_write_address (lane_write_address),
     .lane_write_data    (lane_write_data),
+    .bank_word          (bank_word),
+    .bank_take          (bank_take),
+    .bank_hit           (bank_hit),
+    .bank_clear         (bank_clear),
     .bank_data          (bank_data),
     .result_valid       (result_valid),
     .result_mask        (result_mask),
@@ -442,7 +450,10 @@ depth_banks u_depth_banks (
     .open_fire          (open_fire),
     .open_depth         (issue_depth[29:0]),
     .bank_apply         (bank_apply),
-    .bank_data          (bank_data)
+    .bank_word          (bank_word),
+    .bank_take          (bank_take),
+    .bank_hit           (bank_hit),
+    .bank_clear         (bank_clear)
 );
 
 // Tile link
