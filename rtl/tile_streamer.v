@@ -196,8 +196,9 @@ reg  [255:0] up_data;
 reg  [127:0] hold;
 wire [15:0]  job_tile = job_pair ? tile_number1 : tile_number0;
 wire         last_address = depth_address == 8'd255;
-wire         up_last = ((phase == DEPTH_HIGH) & last_address) | (phase == REQUEST);
-wire         up_store_last = (phase == DEPTH_HIGH) & last_address;
+wire         drain_last = depth_address == 8'd0;
+wire         up_last = ((phase == DEPTH_HIGH) & drain_last) | (phase == REQUEST);
+wire         up_store_last = (phase == DEPTH_HIGH) & drain_last;
 wire         up_take = up_valid & up_ready;
 
 always @(*) begin
@@ -311,12 +312,15 @@ end
 assign tile_in_ready = in_ready & rst_n;
 
 // Bank reads and writes
-wire drain_done = (phase == DEPTH_HIGH) & up_take & last_address;
+// A drain moves depth_address on as its low beat leaves, so that the read of
+// the next pair in DEPTH_HIGH needs no adder in front of the banks' valid
+// lookup. The last pair then shows address 0 in DEPTH_HIGH.
+wire drain_done = (phase == DEPTH_HIGH) & up_take & drain_last;
 
-assign bank_read = ((phase == DEPTH_WAIT) & (bank_state == BANK_DRAIN)) | ((phase == DEPTH_HIGH) & up_take & ~last_address);
+assign bank_read = ((phase == DEPTH_WAIT) & (bank_state == BANK_DRAIN)) | ((phase == DEPTH_HIGH) & up_take & ~drain_last);
 assign bank_write = depth_write;
 assign bank_half = odd;
-assign bank_address = ((phase == DEPTH_HIGH) | (phase == DEPTH_WAIT)) ? depth_address + {7'd0, phase == DEPTH_HIGH} : depth_address;
+assign bank_address = depth_address;
 assign bank_write_data = in_data;
 
 // Job sequence
@@ -364,16 +368,16 @@ always @(posedge clk) begin
                     phase <= DEPTH_LOW;
             end
             DEPTH_LOW: begin
-                if (up_take)
+                if (up_take) begin
                     phase <= DEPTH_HIGH;
-            end
-            DEPTH_HIGH: begin
-                if (up_take && last_address) begin
-                    phase <= IDLE;
-                end else if (up_take) begin
-                    phase <= DEPTH_LOW;
                     depth_address <= depth_address + 8'd1;
                 end
+            end
+            DEPTH_HIGH: begin
+                if (up_take && drain_last)
+                    phase <= IDLE;
+                else if (up_take)
+                    phase <= DEPTH_LOW;
             end
             REQUEST: begin
                 if (up_take)
