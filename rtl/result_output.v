@@ -51,6 +51,9 @@ end
 assign result_space = space;
 
 // Buffer
+// Every result is written at write_pointer, even one that goes straight to the port register,
+// which then pops it in the same cycle. The credits keep that entry free, so res_out_ready
+// drives only the read side and none of the write enables.
 reg  [WIDTH-1:0] buffer [0:BUFFER-1];
 reg  [1:0]       write_pointer;
 reg  [1:0]       read_pointer;
@@ -58,11 +61,10 @@ reg  [2:0]       count;
 wire [WIDTH-1:0] incoming = {result_culled, result_y, result_x, result_mask};
 wire             out_free = ~out_valid | res_out_ready;
 wire             buffer_empty = count == 3'd0;
-wire             pop = out_free & ~buffer_empty;
-wire             push = result_valid & ~(out_free & buffer_empty);
+wire             out_load = out_free & (~buffer_empty | result_valid);
 
 always @(posedge clk) begin
-    if (push)
+    if (result_valid)
         buffer[write_pointer] <= incoming;
 end
 
@@ -72,11 +74,11 @@ always @(posedge clk) begin
         read_pointer <= 2'd0;
         count <= 3'd0;
     end else begin
-        if (push)
+        if (result_valid)
             write_pointer <= (write_pointer == LAST[1:0]) ? 2'd0 : write_pointer + 2'd1;
-        if (pop)
+        if (out_load)
             read_pointer <= (read_pointer == LAST[1:0]) ? 2'd0 : read_pointer + 2'd1;
-        count <= count + {2'd0, push} - {2'd0, pop};
+        count <= count + {2'd0, result_valid} - {2'd0, out_load};
     end
 end
 
@@ -86,7 +88,6 @@ reg  [3:0]  out_x;
 reg  [3:0]  out_y;
 reg         out_culled;
 wire [WIDTH-1:0] next_out = buffer_empty ? incoming : buffer[read_pointer];
-wire             out_load = out_free & (~buffer_empty | result_valid);
 
 always @(posedge clk) begin
     if (!rst_n) begin
