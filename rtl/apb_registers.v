@@ -240,12 +240,11 @@ assign func = func_reg;
 assign clear_depth = clear_depth_reg;
 
 // The events arrive late in the cycle from the output handshakes, so they
-// are registered before the 32-bit adds.
+// are registered before the 32-bit adds. The reload event comes registered.
 reg       event_quad;
 reg       event_culled;
 reg [4:0] event_passed;
 reg       event_stored;
-reg       event_reloaded;
 reg [1:0] event_errors;
 
 always @(posedge core_clk) begin
@@ -254,14 +253,12 @@ always @(posedge core_clk) begin
         event_culled <= 1'b0;
         event_passed <= 5'd0;
         event_stored <= 1'b0;
-        event_reloaded <= 1'b0;
         event_errors <= 2'd0;
     end else begin
         event_quad <= count_quad;
         event_culled <= count_culled;
         event_passed <= count_passed;
         event_stored <= count_stored;
-        event_reloaded <= count_reloaded;
         event_errors <= count_errors;
     end
 end
@@ -287,7 +284,7 @@ always @(posedge core_clk) begin
         culled <= culled + {31'd0, event_culled};
         passed <= passed + {27'd0, event_passed};
         stored <= stored + {31'd0, event_stored};
-        reloaded <= reloaded + {31'd0, event_reloaded};
+        reloaded <= reloaded + {31'd0, count_reloaded};
         errors <= errors + {30'd0, event_errors};
     end
 end

@@ -528,8 +528,19 @@ always @(posedge clk) begin
 end
 
 // Counters and status
+// The reload event is registered here, beside the tile_in port, because tile_in_valid arrives
+// late and the counters sit by the APB pins at the far edge.
+reg reloaded_event;
+
+always @(posedge clk) begin
+    if (!rst_n)
+        reloaded_event <= 1'b0;
+    else
+        reloaded_event <= in_take & in_last_expected;
+end
+
 assign count_stored = out_take & out_store_last;
-assign count_reloaded = in_take & in_last_expected;
+assign count_reloaded = reloaded_event;
 assign count_errors = {command_error & frame_error, command_error ^ frame_error};
 assign status = {reloading | (phase == RELOAD_WAIT) | (phase == RELOAD_DEPTH), storing, tile_open};
 
