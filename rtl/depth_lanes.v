@@ -65,13 +65,14 @@ endfunction
 assign lane_read = issue_fire & issue_tested;
 assign lane_read_address = {issue_y, issue_x};
 
-// Read hit, one copy per lane (per bank with 8 lanes)
+// Read hit, one copy per pair of lanes (per bank with 8 lanes)
 // The hit is held from the read, because the streamer and the 8-lane half
-// stage use the word in later cycles. Each copy drives only its own lane's
-// selects, and keep stops synthesis from merging them. A single register for
-// all 512 bits missed setup by 70.5 ps after a global route (run r4), and one
-// for each bank left 88.6 ps after placement (run b2).
-localparam COPIES = (LANES == 16) ? 16 : 4;
+// stage use the word in later cycles. Each copy drives only the selects of
+// its two lanes, and keep stops synthesis from merging them. A single
+// register for all 512 bits missed setup by 70.5 ps after a global route
+// (run r4). After placement one for each bank left its selects at 88.6 ps
+// (run b2), and one for each lane left the valid lookup at 76.1 ps (run b3).
+localparam COPIES = (LANES == 16) ? 8 : 4;
 
 reg [COPIES-1:0] bank_found;
 genvar           copy;
@@ -174,8 +175,8 @@ generate
             // bank word went through five levels (run b1).
             word_select u_select (
                 .take_write  (lane_bypass[lane]),
-                .take_bank   (~lane_bypass[lane] & bank_found[lane]),
-                .take_clear  (~lane_bypass[lane] & ~bank_found[lane]),
+                .take_bank   (~lane_bypass[lane] & bank_found[lane / 2]),
+                .take_clear  (~lane_bypass[lane] & ~bank_found[lane / 2]),
                 .write_word  (write_data[32 * lane +: 32]),
                 .bank_word   (bank_word[32 * lane +: 32]),
                 .clear_depth (bank_clear),
