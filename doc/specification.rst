@@ -634,11 +634,41 @@ Memory paths
 
 A bank read presents its address from a register in cycle 6 (setup 50 ps,
 55 ps with the macro derate). In cycle 7 the lanes see the word 218 ps after
-the edge (240 ps with derate), then the bypass select, one 32-bit compare and
-the write-word select, which is about 240 + 40 + 310 + 50 + 20 = 660 ps
-(estimate). The macros' inputs need 50 ps of hold, so hold buffers are
-expected on the macro input pins, which number about 140 on each bank and
-each register file.
+the edge (240 ps with derate). One AND-OR gate then picks the old word from
+the pending write word (the bypass), the bank word and the clear depth, and
+one 32-bit compare and the write-word select follow. That is about
+240 + 60 + 310 + 50 + 20 = 680 ps (estimate).
+
+The three selects of that gate come from registers loaded in cycle 6, so
+they settle long before the bank word arrives. Each lane has its own copy of
+the bypass bit, and each pair of lanes its own copy of the read's hit bit, so
+a copy drives only the selects beside it. In run r8 one bypass register drove
+1,141 pins through 40 buffers, reached the selects 387 ps after the edge, and
+nine pins of that net were over the 320 ps slew limit at sign-off. The hit
+copies trade the load on the valid lookup against the fanout of each copy.
+With one for each bank the hit reached its selects 333 ps after the edge
+(run b2), and with one for each lane the lookup closed at +76.1 ps
+(run b3). The copies carry a keep attribute, since Yosys merges registers
+that have the same input, so the synthesized netlist must show them by name
+(``lane_bypass[0]`` to ``[15]`` and ``bank_found[0]`` to ``[7]``). Each
+lane's select is a module of its own (``word_select``), because ABC, which
+does not know that the bank word arrives late, put it five gates deep when
+the select was flat (run b1).
+
+The streamer reads the banks through the same gate. It owns the banks only
+after the close has left the write stage, and no tested quad issues after
+the close, so the bypass bits are clear whenever it reads.
+
+The hit is the valid bit at the read address. The lookup takes the lane's
+read address directly, not the port address, because the issue rule never
+puts a lane read in a cycle in which a lane write lands. That keeps the
+write stage's mask test out of the lookup. A drain advances its address as
+the low beat leaves, so the read of the next pair needs no adder in front
+of the lookup either.
+
+The macros' inputs need 50 ps of hold, so hold buffers are expected on the
+macro input pins, which number about 140 on each bank and each register
+file.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -677,7 +707,15 @@ keeps the rest of the period less the uncertainty.
      - scan_in to the first flop of a chain, last flop to scan_out
 
 Every core port meets a register with no logic in between, except for the
-normalization if it moves to the west input. An output path also carries
+normalization if it moves to the west input. Two inputs also drive control
+logic, so each is kept off wide fanout. res_out_ready enables only the read side of the result buffer,
+that is the port register, the read pointer and the count. Every result is
+written into the buffer, including one that goes straight to the port
+register and is popped in the same cycle, so none of the buffer's 75 write
+enables waits for res_out_ready. The result credits keep the entry at the
+write pointer free. tile_in_valid counts a finished reload through a
+register in the streamer, next to the north pins, instead of crossing the
+core to the counters by the APB pins in the same cycle. An output path also carries
 the clock insertion delay of its register. With an insertion delay of about
 200 ps (estimate, to be measured after CTS) and 55 ps clock-to-output, the
 north link keeps 420 - 200 - 55 = 165 ps for its wire, so its registers must

@@ -9,3 +9,8 @@ r5,second RTL placed (-4.3 ps),final 6_final (no repair after global route),-27.
 r6,fourth RTL (bank read copies),5_1_grt stopped (RSZ-0060 at the hold buffer cap),-121.4,-4500.3,-117.2,0,,8647,61,41703,70848,97,not run
 r7,fourth RTL (gate copies and leaf balancing),final 6_final and sign-off (SIGNOFF FAIL),-388.5,-154158.0,-187.3,0,0,9139.6,64,41703,77864,1142,not run
 r8,fourth RTL (long clock wires buffered; make signoff from a clean checkout of cfb254e),final 6_final and sign-off (SIGNOFF FAIL),-17.3,-68.8,-36.2,0,0,8560.4,61,41703,69937,408,not run
+b0,back-end RTL (lane copies; reset port copy merged by Yosys),placed 3_3_repair,9.9,0.0,,,,6620,53,,42059,0,not run
+b1,back-end RTL (flat lane select; reset port copies by group),placed 3_3_repair,6.5,0.0,-1.4,,,6592,53,,41837,0,not run
+b2,back-end RTL (word_select modules; one hit copy for each bank),placed 3_3_repair,-0.4,-0.4,-2.8,,,6470,52,,40203,1,not run
+b3,back-end RTL (one hit copy for each lane),placed 3_3_repair,10.0,0.0,-2.6,,,6568,53,,40632,0,not run
+b4,back-end RTL (one hit copy for each pair of lanes),placed 3_3_repair,-2.2,-6.5,-2.8,,,6561,53,,40638,1,not run
