@@ -85,7 +85,7 @@ What is not checked
 -------------------
 
 No run went past placement, so the slew of the copies' nets at sign-off, the clock-tree and
-global-route margins and the clock-domain crossings are not measured. The coverage and mutant
-runs of the sign-off command (both pass) were made on b2's RTL, which differs from b4's only
-in the number of hit registers. The worst setup slack of every run is on the front end
+global-route margins and the clock-domain crossings are not measured. The sign-off command's
+lock, design, bench, coverage and mutant checks pass on b4's RTL (bench latency 9 cycles,
+throughput 100%, one surviving mutant in the APB handshake as before). The worst setup slack of every run is on the front end
 (``u_quad_input`` to ``u_depth_range``, ``u_block_test``), which these runs did not change.
