@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. They worked concrete
 cases through it and reported only faults that they could show with a
 failing case. Rows R1 to R8 came from that review. Row C1 came from a second
-reading of the plan. Every fix is now part of the hiz_unit specification and
+reading of the plan. Row F1 is the review of a later change to the range
+stages, the forwarding path and the queue's test result. Every fix is now part of the hiz_unit specification and
 the hiz_unit interface, and any later change to the architecture is reviewed
 the same way.
 
@@ -29,10 +30,14 @@ the run table.
        range and mask and later quads are culled wrongly.
      - serious
      - The read is sampled at the end of cycle k + 2 and the write made at
-       k + 5. The merge forwards from the merge register and two history
-       registers, which cover the three previous quads, matched on pair and
-       block with the youngest first, and the loop starts and ends at flops.
-     - test=forward, Murphi model summary_pipeline
+       k + 5. The three previous quads are forwarded, matched on pair and
+       block with the youngest first. Quads k - 2 and k - 3, in the merge
+       register and the history register, are matched in stage 3 into the
+       fallback summary register, and the registered use_merge choice adds
+       quad k - 1 from the merge register in stage 4. The loop starts and
+       ends at flops.
+     - test=forward, Murphi model summary_pipeline (which still follows the
+       earlier select of stage 4, see F1)
    * - R2
      - With a four-entry queue and quad_in_ready taken from the queue state,
        eleven back-to-back tested quads overflow the queue. With four credits
@@ -120,3 +125,30 @@ the run table.
        through the queue, never from the live register.
      - test=tiles (a CLEAR_DEPTH write during a drain), Murphi model
        tile_link
+   * - F1
+     - The change of commits 1133e86 to ff9e396 was read line by line against
+       the hiz_unit specification (Pipeline, Summary loop, Forwarding, Credit
+       loop and queue depth, Memories, Summary pairs) and the hiz_unit
+       interface. Cases worked through: a same-block quad at distances 1, 2
+       and 3 with a rejected quad of the block between, a block that still
+       reads as clear, the pair swap at a tile open, a core reset with quads
+       in stages 3 and 4, a queue pop in the cycle after its push, and ties
+       in the one-hot range select. No failing case was found. Protocol
+       models, Decisions, said that the RTL also flushes a pair's forwarding
+       entries at a tile open, which no version of block_test does.
+     - none (a documentation fault)
+     - The RTL stays as it is. Protocol models now says that the RTL has the
+       pair match and no flush, which its run with FLUSH_ON_OPEN=false shows
+       is enough. The summary_pipeline model still follows the select of
+       stage 4 with two history registers and was not changed. A
+       SymbiYosys proof of the new block_test against that of commit
+       11353da, with the stage 4 fields registered from stage 3, passed by
+       k-induction at depth 14 (smtbmc, yices), and a yosys SAT proof showed
+       the new 4 to 1 reductions equal to the masked compare trees for every
+       value and coverage. Seven edits of the new logic each failed
+       test=forward: no history match, no merge register match in stage 3,
+       the two matches in the wrong order, the merge match without its valid
+       bit, use_merge without the reject, a pop after a push reading the
+       entry, and a tie won by neither value.
+     - the 12 testbench runs (throughput 100%, latency 9), make model (all
+       three checks pass), make xprop

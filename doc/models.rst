@@ -140,6 +140,14 @@ at the end of cycle k+5. The model keeps the summary memory of both pairs
 and each pair's block-valid vector and latched clear depth. The front end
 offers a quad, a bubble or a tile command in every cycle and never stalls.
 
+The RTL now makes the same choice in two steps. In cycle k+3 it matches the
+merge and history registers and registers the younger match or the memory
+word as a fallback summary, and in cycle k+4 a registered use_merge choice
+takes the merge register over it (hiz_unit specification, Forwarding). The
+model keeps the single select of cycle k+4, so it checks the forwarding
+window, the priority and the pair match, but not that split. The testbench
+run test=forward covers the split.
+
 A quad draws its function, coverage and depths when it reaches the test,
 because no stage before it uses them. The states of the first three stages
 therefore differ only in pair and block.
@@ -277,9 +285,9 @@ has left the three forwarding registers. The forwarding run passes with
 ``PAIR_MATCH=false`` and with ``FLUSH_ON_OPEN=false``. With no low cycle
 after commands (``COMMAND_GAP=false``) the design still passes, but the
 pair match is then needed. The flush would be needed only if a pair could
-be opened again right after its own close, which alternation rules out. We
-keep both in the RTL, since each costs a comparator and together they make
-the pipeline independent of the command gap.
+be opened again right after its own close, which alternation rules out. The
+RTL keeps the pair match, since it costs a comparator and makes the pipeline
+independent of the command gap, and has no flush.
 
 Counterexamples
 ---------------

@@ -66,6 +66,9 @@ Units
      - minimum and maximum over the covered samples, in two stages
    * - block_test
      - hierarchical test, summary merge and forwarding
+   * - summary_select
+     - one of the eight slices of the merge register select in block_test,
+       each with its own registered use_merge
    * - quad_queue
      - six-entry queue between front end and back end, with the credit
        counter behind quad_in_ready
@@ -509,10 +512,10 @@ Clock gating
 ~~~~~~~~~~~~
 
 Clock gates (ICG cells, behind clock_gate) sit on the wide registers: the
-payload registers of stages 1 to 4, one gate for each queue entry, enabled
-when the entry is written, the lanes' write word, and the streamer's link
-data registers. Their SE pins take scan_en, so every gated register shifts
-in shift mode.
+payload registers of stages 1 to 4, the fallback, merge and history summary
+registers, one gate for each queue entry, enabled when the entry is written,
+the lanes' write word, and the streamer's link data registers. Their SE pins
+take scan_en, so every gated register shifts in shift mode.
 
 The core clock enters at the middle of the south edge and is built as one
 tree for flops and macros. The macros' clock pins are hung on the register
@@ -748,8 +751,15 @@ Stage margins
 The flow must show a worst setup slack of 10% of the period after placement
 (100 ps), 6% after CTS (60 ps) and 3% after global route (30 ps), and a
 pre-route estimated delay within 5% of extracted delay on the 500 worst
-endpoints. The estimates above leave about 105 ps on range 1, which is the
-thinnest path, so it is watched first in the trial netlist.
+endpoints.
+
+In run r8 the placed margin was 13.3 ps, on range 1 (s2_coverage to
+s3_pixel_top). On the same database (3_3_repair.odb) the summary loop had
+87.8 ps and the path from the test to the queue entries 35.2 ps. The RTL has
+since changed in those three places (see Range tree, Summary loop and
+Credit loop and queue depth). After placement at commit ff9e396 (make place,
+3_3_repair.odb) the worst front-end path has 120.2 ps. No run since r8 has
+measured the margins after CTS and global route.
 
 Outline
 -------
@@ -794,10 +804,11 @@ the trial synthesis and the placed runs.
      - 545
    * - stage 2, payload and eight 30-bit partial minima and maxima
      - 785
-   * - stage 3, payload, qlo, qhi and the 128-bit summary word
+   * - stage 3, payload, qlo, qhi and the 124-bit fallback summary
      - 720
-   * - stage 4, payload, merge register and two history registers
-     - 930
+   * - stage 4, payload, one-hot quarter, merge and history registers and the
+       eight use_merge copies
+     - 810
    * - queue, six entries of about 550 bits
      - 3,300
    * - lanes, read stage and write word (the bypass entry)
