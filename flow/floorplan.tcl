@@ -60,21 +60,21 @@ proc place_memory {master name x y orientation} {
     place_macro -macro_name [[lindex $found 0] getName] -location [list $x $y] -orientation $orientation
 }
 
-# Regions from west to east: input 0 to 40 um, summary 40 to 70, banks 70 to 190 and output
-# 190 to 223, with the north strip above the banks for the streamer and the link registers.
+# Regions from west to east: input 0 to 49 um, summary and queue 49 to 87, banks 87 to 211 and
+# output 211 to 223, with the north strip above the banks for the streamer and the link registers.
 
 # summary region: range files face west to the range tree, mask files east, pair 0 below
-place_memory fakeregfile_64x64 u_summary_store/u_summary_range0/* 46.64 30.24 R0
-place_memory fakeregfile_64x64 u_summary_store/u_summary_mask0/*  55.01 30.24 MY
-place_memory fakeregfile_64x64 u_summary_store/u_summary_range1/* 46.64 58.32 R0
-place_memory fakeregfile_64x64 u_summary_store/u_summary_mask1/*  55.01 58.32 MY
+place_memory fakeregfile_64x64 u_summary_store/u_summary_range0/* 50.0  30.24 R0
+place_memory fakeregfile_64x64 u_summary_store/u_summary_mask0/*  58.37 30.24 MY
+place_memory fakeregfile_64x64 u_summary_store/u_summary_range1/* 50.0  58.32 R0
+place_memory fakeregfile_64x64 u_summary_store/u_summary_mask1/*  58.37 58.32 MY
 
 # bank region, flush with the south edge: channel A between bank0 and bank1, channel B
-# between bank2 and bank3, each 25 um wide
-place_memory fakeram_256x128 u_depth_banks/u_bank0/* 70.0   0 MY
-place_memory fakeram_256x128 u_depth_banks/u_bank1/* 111.72 0 R0
-place_memory fakeram_256x128 u_depth_banks/u_bank2/* 131.44 0 MY
-place_memory fakeram_256x128 u_depth_banks/u_bank3/* 173.16 0 R0
+# between bank2 and bank3, each 27 um wide
+place_memory fakeram_256x128 u_depth_banks/u_bank0/* 87.0   0 MY
+place_memory fakeram_256x128 u_depth_banks/u_bank1/* 130.72 0 R0
+place_memory fakeram_256x128 u_depth_banks/u_bank2/* 150.44 0 MY
+place_memory fakeram_256x128 u_depth_banks/u_bank3/* 194.16 0 R0
 
 source flow/checks/macros.tcl
 
@@ -153,11 +153,17 @@ place_edge_pins [port_names {quad_in_valid quad_in_ready quad_in_op quad_in_x qu
 place_edge_pins [port_names {res_out_valid res_out_ready res_out_culled res_out_x res_out_y res_out_mask}] east $core_middle_y
 
 # tile store over channel A and tile reload over channel B, north
-place_edge_pins [port_names {tile_out_valid tile_out_ready tile_out_last tile_out_data}] north [expr {$margin + 99.22}]
-place_edge_pins [port_names {tile_in_valid tile_in_ready tile_in_last tile_in_data}] north [expr {$margin + 160.66}]
+proc channel_middle {west_bank east_bank} {
+    global block
+    set west_edge [[[$block findInst u_depth_banks/$west_bank/u_macro] getBBox] xMax]
+    set east_edge [[[$block findInst u_depth_banks/$east_bank/u_macro] getBBox] xMin]
+    return [expr {($west_edge + $east_edge) / 2000.0}]
+}
+place_edge_pins [port_names {tile_out_valid tile_out_ready tile_out_last tile_out_data}] north [channel_middle u_bank0 u_bank1]
+place_edge_pins [port_names {tile_in_valid tile_in_ready tile_in_last tile_in_data}] north [channel_middle u_bank2 u_bank3]
 
 # registers, their clock and reset, under the output region, south
-place_edge_pins [port_names {apb_clk apb_rst_n apb_psel apb_penable apb_pwrite apb_pready apb_pslverr apb_paddr apb_pwdata apb_prdata}] south [expr {$margin + 206.5}]
+place_edge_pins [port_names {apb_clk apb_rst_n apb_psel apb_penable apb_pwrite apb_pready apb_pslverr apb_paddr apb_pwdata apb_prdata}] south [expr {$margin + 216.5}]
 
 # core clock and reset at the middle of the south edge
 place_edge_pins [port_names {core_rst_n core_clk test_mode}] south [expr {$margin + 111.5}]
@@ -168,9 +174,9 @@ for {set chain 0} {$chain < 7} {incr chain} {
     if {$chain == 3} {
         lappend names scan_en
     }
-    place_edge_pins $names south [expr {$margin + 190.0 * ($chain + 0.5) / 7 + 2.0}]
+    place_edge_pins $names south [expr {$margin + 200.0 * ($chain + 0.5) / 7 + 2.0}]
 }
-place_edge_pins {scan_in[7] scan_out[7]} south [expr {$margin + 195.0}]
+place_edge_pins {scan_in[7] scan_out[7]} south [expr {$margin + 208.0}]
 
 # Report
 report_design_area

@@ -18,9 +18,9 @@ remove_buffers
 buffer_ports
 
 # Placement
-# The target density follows the plan's 52% start: about 41% of the free rows hold cells
-# before repair, and 0.60 leaves them room to grow without crowding the bank channels.
-global_placement -timing_driven -routability_driven -density 0.60
+# About 38% of the free rows hold cells before repair. A target density of 0.55 keeps the
+# placer from packing the queue into channel A and the north strip, which 0.60 allowed.
+global_placement -timing_driven -routability_driven -density 0.55
 
 # New cells join the supplies.
 global_connect
