@@ -128,15 +128,16 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS. Its grid runs from M1 and M2
-rails through M5 straps to an M8 and M9 mesh, and the chip feeds it on M9.
-The block keeps M1 to M7 for its own signals and M8 and M9 for its grid, so
-no chip wiring crosses it.
+rails through straps on each of M5 to M9, and its supply pins are the M9
+straps, which run north to south, 1.6 um wide, with a VDD and a VSS strap in
+every 5.4 um. The block keeps M1 to M7 for its own signals and M8 and M9 for
+its grid, so no chip wiring crosses it.
 
-We assume the provisional feed pattern below, a 2 x 4 array for each rail. The
-M9 straps run north to south at a pitch of 21.6 um, so each bump sits on every
-second strap of its net (a pitch of 43.2 um in x) and the rows are 50 um apart.
-VSS lies 18.4 um east of VDD. The positions are in um from the block's lower
-left corner.
+The chip feeds the block from above on M9, through bumps or the chip's own
+top straps landing on the block's M9 straps. We assume the provisional
+pattern below, a 2 x 4 array for each rail, 43.2 um apart in x and 50 um in
+y, with VSS 18.4 um east of VDD. Each point lies on an M9 strap of its own
+net. The positions are in um from the block's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -152,15 +153,21 @@ left corner.
      - 50.76, 93.96, 137.16, 180.36
      - 27.5, 77.5
 
-The block's static IR figures are computed with these 16 points as the only
-sources. The block holds its drop to 3% per rail (21 mV at 0.7 V) from these
-points, and the drop in the chip's grid down to them adds on top, so it comes
-out of the chip's own share. If the bumps land elsewhere, the IR analysis is
-run again against the new pattern.
+We feed at points rather than over all of M9, because a chip grid reaches a
+block only where its vias land, and a feed over every strap would hide the
+drop across the block's own mesh. With eight points a rail, each point
+carries about 15 mA. The block's static IR figures are computed with these
+16 points as the only sources, and the block holds its drop to 3% per rail
+from them (18.9 mV at 0.63 V, 21 mV at 0.7 V). The drop in the chip's grid
+down to these points adds on top, so it comes out of the chip's own share.
+If the feed lands elsewhere, the IR analysis is run again against the new
+pattern. The pattern leaves the east 45 um of the block without a point, so
+bank3 has the highest drop of the banks. A chip that can add a point on each
+rail near x = 205 um would lower it.
 
-Each copy takes about 52 to 72 mW at 1 GHz (estimate), 32 mW of it in the
-macros, which is 74 to 103 mA at 0.7 V. Eight copies take about 0.4 to
-0.6 W.
+Each copy takes 83 mW at 1 GHz on the workload (run r8's sign-off, 0.7 V),
+32 mW of it the specification's macro powers and 33 mW the macros' own
+Liberty power, which is 118.5 mA. Eight copies take about 0.66 W.
 
 Hand-off views
 --------------

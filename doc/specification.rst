@@ -494,32 +494,33 @@ Floorplan
 ---------
 
 The outline is a 2:1 core of 223.02 x 111.51 um, long side west to east
-(see Outline below), and data flows from west to east.
+(see Outline below), and data flows from west to east. Positions below are
+in um from the core's lower left corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 17 65
+   :widths: 16 14 70
 
    * - Region
      - x (um)
      - Contents
    * - input
-     - 0 to 35
+     - 0 to 49
      - west port register, normalization, depth range tree
    * - summary
-     - 35 to 65
-     - the four register files as a 2 x 2 group (16.72 x 56 um) at y 30 to
-       86, block test, merge and forwarding, the queue
+     - 49 to 87
+     - the four register files as a 2 x 2 group (16.72 x 56 um) at x 50 to
+       67 and y 30 to 86, block test, merge and forwarding, the queue
    * - banks
-     - 65 to 185
+     - 87 to 211
      - bank0 (MY) and bank1 (R0) facing channel A, bank2 (MY) and bank3 (R0)
        facing channel B, all flush with the south edge
    * - north strip
-     - 65 to 185
+     - 87 to 211
      - above the banks: tile streamer and link registers
    * - output
-     - 185 to 210
-     - result register, APB registers and counters
+     - 211 to 223
+     - east of bank3, beside the result pins
 
 Both macros have all signal pins on their west edge on M4. Within the bank
 region, from west to east, we place bank0, channel A, bank1, bank2, channel B
@@ -527,84 +528,264 @@ and bank3. Bank0 is mirrored so that its pins face east into channel A, and
 bank1 faces west into it, and the same holds for bank2 and bank3 around
 channel B. Each channel holds the lanes and port selects of its two banks,
 so every bank pin faces its own logic. Bank1 and bank2 stand back to back
-with a placement blockage between them. In the register-file group the
+with a 3 um placement blockage between them. In the register-file group the
 west column is R0 and the east column MY, so both pin edges face logic.
 
-The bank region takes 4 x 16.72 + 2 x 25 = 116.9 um, so we give it 120 um,
-and the remaining 3 um go to the blockage between bank1 and bank2 and to the
-edges. The banks are 84 um tall in a core of about 105 um, which leaves a
-north strip of 105 - 84 = 21 um over the bank region, less the halo above the
-banks, which the floorplan script states. The strip is about
-120 x 21 = 2,520 um2 less the halo, and holds the streamer with its 256-bit
-link registers, next to the north pins.
+The regions are sized from the placed cell area of each unit, read from the
+instance names of the flat netlist in the repaired placement of run r8
+(``3_3_repair.odb``), and from the data flow.
 
-The queue's payload is the largest single group of flops (about 3,300, see
-Expected sizes) and is not tied to a macro, so placement may spread it from
-the summary region into the input region.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Unit
+     - Cells (um2)
+     - Where the data flow puts it
+   * - quad_input, depth_range
+     - 523, 1,031
+     - input region, next to the west pins
+   * - block_test, summary_store
+     - 407, 345
+     - around the register files
+   * - quad_queue
+     - 1,787
+     - summary region, between the block test and bank0
+   * - depth_lanes, depth_banks
+     - 877, 382
+     - channels A and B
+   * - tile_streamer
+     - 571
+     - north strip, under the tile link pins
+   * - result_output, apb_registers
+     - 94, 273
+     - channel B and the output region
+   * - other (port buffers, ties, resets)
+     - 217
+     - spread
+   * - total
+     - 6,507
+     - 37% of the 17,500 um2 of rows free of macros and halos
+
+At an even 37%, the input and range logic needs about 4,200 um2 of rows, so
+the input region keeps the full height over 49 um. The summary units and
+the queue need about 6,900 um2, more than the summary region holds, so part
+of the queue lies over channel A and the north strip, next to the lanes
+that it feeds. Each channel gives the lanes and port selects of two banks
+(about 630 um2) 27 x 85 um of rows. The result register and the APB
+registers need only about 370 um2, so the bank row is pushed east until the
+output region is 12 um wide. The bank region then takes 4 x 16.72 + 2 x 27
++ 3 = 123.9 um.
+
+The placed density by region is measured on the repaired placement
+(``3_3_repair.odb``) of run r8 and of run fp1, the first run of this
+floorplan, with 5 x 5 um bins in the picture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Region
+     - r8 x (um)
+     - r8 density
+     - fp1 x (um)
+     - fp1 density
+   * - input
+     - 0 to 40
+     - 41%
+     - 0 to 49
+     - 37%
+   * - summary
+     - 40 to 70
+     - 40%
+     - 49 to 87
+     - 45%
+   * - channel A
+     - 87 to 112
+     - 57%
+     - 104 to 131
+     - 51%
+   * - channel B
+     - 148 to 173
+     - 48%
+     - 167 to 194
+     - 37%
+   * - north strip
+     - 70 to 190
+     - 52%
+     - 87 to 211
+     - 40%
+   * - output
+     - 190 to 223
+     - 7%
+     - 211 to 223
+     - 5%
+
+Channel A stays the densest region because the queue spreads into it. The
+output region still holds almost nothing, since the result register is pulled
+into channel B by the lanes. Moving bank3 flush with the east edge would give
+each channel 6 um more, and it has not been tried yet.
 
 Quad bus over the banks
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The quad bus of about 540 bits (512 depth, 16 coverage, position, command and
-handshake) crosses the block from the input region to the two channels. Over
-the banks, M1 to M4 are blocked by the macros, M5 and M7 are vertical, and M8
-carries power, so M6 is the only horizontal layer left. An M6 track has a
-pitch of 0.064 um, so a bank of 84.0 um has 84.0 / 0.064 = 1,312 tracks
-across it. All 540 bits cross bank0 to reach both channels, and they take
-540 / 1,312 = 41% of those tracks. Only the half for channel B (about 270
-bits) crosses bank1 and bank2. The rest of the M6 tracks are left for the via
-stacks of the power grid and for the result and control wires. The grid has
-no M6 straps for that reason.
+handshake) crosses the block from the summary region to the two channels.
+Over the banks, M1 to M4 are blocked by the macros, M5 and M7 are vertical,
+and M8 carries power, so M6 is the only horizontal layer left. An M6 track
+has a pitch of 0.064 um, so a bank of 84.0 um has 84.0 / 0.064 = 1,312
+tracks across it. The grid's M6 straps (0.288 um for each net every 5.4 um)
+take about 11 tracks in 84, or 170 over a bank. All 540 bits cross bank0 to
+reach both channels, and they take 540 / 1,312 = 41% of its tracks. Only the
+half for channel B (about 270 bits) crosses bank1 and bank2. The rest is
+left for the result and control wires.
 
 The pins are placed by script from the port table of the hiz_unit
 interface. The 539 quad input pins are centred on the west edge on M4 and
-M6, the result pins are on the east edge, the tile link is on the north edge
-above the strip, and APB, clocks, resets and scan are on the south edge, with
-core_clk at the middle.
+M6, and the result pins are centred on the east edge. The tile store pins
+are centred over channel A and the tile reload pins over channel B, both
+on the north edge. APB, clocks, resets and scan are on the south edge, with
+core_clk at the middle and APB under the output region.
 
 Power grid
 ----------
 
-The grid has M1 and M2 rails on the row boundaries (each net every
-0.54 um), M5 straps across the core, and a mesh of M8 horizontal and M9
-vertical straps on top. The M5 straps reach the rails through stacked vias
-and reach the macros' supply pins, which are horizontal M4 stripes across
-the full macro width. The M8 and M9 mesh connects to M5 through via stacks.
-M6 and M7 carry no power, so they stay free for signals. The block is fed on
-M9 at the feed points stated in the integration notes.
+The grid has M1 and M2 rails on the row boundaries and a strap layer on each
+of M5 to M9. Every layer is joined only to the next, so each via stack lands
+on a strap of every layer that it crosses. The M9 straps carry the block's
+supply pins, and the chip feeds them at the points stated in the integration
+notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 16 14 32
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per net (um)
+     - Ohm/square
+     - Vias to the layer above
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54 (rails)
+     - 1.268, 0.832
+     - M2 to M5 stacks at each M5 strap
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4, over a bank 2.16, over a register file 1.08
+     - 0.463
+     - 2 cuts (0.024 x 0.288) to M6, 5.9 ohm
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - 0.380
+     - 28 cuts to M7, 0.29 ohm
+   * - M7
+     - vertical
+     - 0.544
+     - 5.4
+     - 0.401
+     - 147 cuts to M8, 0.056 ohm
+   * - M8
+     - horizontal
+     - 1.6
+     - 5.4
+     - 0.401
+     - 196 cuts to M9, 0.032 ohm
+   * - M9
+     - vertical
+     - 1.6
+     - 5.4
+     - 0.401
+     - feed points
+   * - M4 (macro pins)
+     - horizontal
+     - 0.096
+     - 0.77 (bank), 1.54 (file)
+     - 0.487
+     - 2 cuts to each M5 strap, 5.9 ohm
+
+The resistances are the kit's, per square and per cut (V4 and V5 11.8 ohm,
+V6 and V7 8.2, V8 6.3). The kit gives none for M8 and M9, so they are taken
+as M7's, which is also what the sign-off command uses. The deck sets the
+widths: M6 and M7 at most 0.64 um and an odd multiple of 32 nm, M8 and M9 at
+most 2 um with 1 um between wide straps. The cut pitches above M5 are spread
+(0.078 um for V6 and V7, 0.114 um for V8), since pdngen's default arrays
+break the deck's cut spacing there.
 
 IR-drop budget
 ~~~~~~~~~~~~~~
 
-Static drop is held to 3% per rail at the typical corner, 0.7 V x 3% = 21 mV
-on VDD and 21 mV on VSS, measured from the block's own M9 feed points. Any
-drop in the chip's grid above the block adds to it and is the chip's share.
+Static drop is held to 3% per rail. We design for 3% of the slow corner's
+0.63 V, which is 18.9 mV on VDD and on VSS, and the sign-off check measures at
+the typical corner, where 3% of 0.7 V is 21 mV. The drop is measured from
+the block's own M9 feed points. Any drop in the chip's grid above the block
+adds to it and is the chip's share.
+
+The load is the power of run r8's sign-off (82.98 mW at 0.7 V on the
+workload), per instance from its power report, with the specification's
+macro powers added to each macro's own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 15 15 30
 
-   * - Load at 1 GHz
+   * - Load
      - Power (mW)
-     - Current at 0.7 V (mA)
-   * - four fakeram_256x128 at 6 mW
-     - 24
-     - 34.3
-   * - four fakeregfile_64x64 at 2 mW
-     - 8
-     - 11.4
-   * - standard cells (estimate)
-     - 20 to 40
-     - 29 to 57
+     - Current (mA)
+     - Density (uA/um2)
+   * - each fakeregfile_64x64, Liberty 5.5 + 2.0
+     - 7.5
+     - 10.7
+     - 46 over the 2 x 2 group
+   * - each fakeram_256x128, Liberty 2.8 + 6.0
+     - 8.8
+     - 12.6
+     - 9.0
+   * - standard cells
+     - 17.6
+     - 25.1
+     - 1.4 on average, 2 in channel A
    * - total
-     - 52 to 72
-     - 74 to 103
+     - 83.0
+     - 118.5
+     - 4.8 over the core
 
-The densest loads are the register-file group, 11.4 mA on 936 um2 (about
-12 uA/um2), and the banks, 8.6 mA on 1,404 um2 each (about 6 uA/um2),
-against about 2 to 4 uA/um2 for the logic (estimate). The M5 strap pitch over
-the macros is set by these figures, and the IR check at the typical corner
-gives the measured drop.
+The standard cells' current splits by region as their area does: input
+7.7 mA, summary 5.1, channel A 4.0, channel B 3.0, north strip 4.9, output
+0.2.
+
+Each rail has eight feed points, so each point carries about 15 mA to an
+area of 43.2 x 50 um, or a disc of radius b = 26 um. A mesh of straps of
+width w at a pitch p per net has an effective sheet resistance of R x p / w,
+and a disc fed at its centre over a radius a drops
+
+   dV = I x R x p / w x (ln(b / a) - 0.5) / (2 pi)
+
+From a 1.6 um feed (a = 0.8 um) that is 7.0 mV per ohm of effective sheet.
+With 1.6 um straps every 21.6 um, as in run r8, the sheet is 5.4 ohm and the
+mesh alone drops 38 mV. At every 5.4 um it is 1.35 ohm and 9.5 mV, half the
+budget, and M8 and M9 then cover 59% of their layers, which they can since
+they carry no signals.
+
+The register files need the rest of the budget for their own path down.
+Each file draws 10.7 mA through 18 M4 strips. Its own M5 straps at 1.08 um
+give about 130 crossings of two cuts (0.5 mV), 37 crossings with the M6
+straps (1.7 mV) and 5.4 um of M5 between them (0.8 mV). M6, M7 and their
+vias add about 1.5 mV over the group. A bank draws 12.6 mA over 1,404 um2,
+so M5 straps every 2.16 um keep its share under 2 mV. The standard cells
+draw under 1 mV through their rails and stacks at a 5.4 um strap pitch.
+
+Measured with ``analyze_power_grid`` on the repaired placement of run fp1,
+with the resistances above, the powers above and the feed points of the
+integration notes, the worst drop is 15.0 mV on VDD and 16.0 mV on VSS,
+both at the register files. The banks drop 7 to 13 mV, bank3 the most, since
+no feed point lies east of x = 180 um. A placement of this floorplan with run
+r8's grid drops 96 mV in the same analysis. The routed figures are in the record of run fp1.
 
 Timing budgets
 --------------
@@ -718,8 +899,8 @@ of 52%, counting cells and macros over the core.
 A 2:1 core of 22,220 um2 is 210.8 x 105.4 um, which was the first plan.
 The trial synthesis gave 9,525 flops and about 6,500 um2 of cells after scan
 replacement, so the floorplan script sizes the core for 52% utilization at
-that area: 223.02 x 111.51 um (run r4). The regions scale with it (input 0 to
-40 um, summary 40 to 70, banks 70 to 190, output 190 to 223).
+that area: 223.02 x 111.51 um (run r4). The regions are sized within it as
+described under Floorplan.
 
 Expected sizes
 --------------
