@@ -1,29 +1,34 @@
-# Clock tree synthesis, then setup and hold repair against the built tree
+# Clock tree synthesis, scan order by leaf, then setup and hold repair against the built tree
 
 set stage_input $::env(BUILD_DIR)/3_3_repair.odb
 source flow/setup.tcl
+source flow/clock_tree.tcl
 
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # Clock wires
 # The tree's trunks are estimated on M5 (19 ohm/um) rather than the kit's 51 ohm/um average.
 set_wire_rc -clock -layer M5
 
-# Clock gate copies
-# The wide pipeline and queue registers spread over most of the core, and one tree under each
-# gate left up to 250 ps of skew among its own registers (run r6). Each gate gets a copy for
-# every 1,000 um2 that its registers cover, at least 32 registers each, and the enables that
-# now reach all copies are buffered.
-source flow/clock_tree.tcl
-split_clock_gates 1000 32
+# Clock leaves
+# Gate copies are the LVT ICGx5, whose clock pin loads the tree no more than the RTL's RVT
+# ICGx1 and whose output meets the clock slew limit at SS with 16 registers.
+set leaf_gate [$db findMaster ICGx5_ASAP7_75t_L]
+set leaf_buffer [$db findMaster BUFx4f_ASAP7_75t_L]
+foreach clock {core_clk apb_clk} {
+    set root_net [[$block findBTerm $clock] getNet]
+    set leaves [make_clock_leaves $root_net 16 40 $leaf_gate $leaf_buffer]
+    utl::info FLW 27 "$clock: $leaves clock leaves"
+}
 detailed_placement
 estimate_parasitics -placement
 repair_design
 
 # Macro clock pins
-# The tree builder puts the SRAMs on a macro tree of their own, clocked well before the flops.
-# Their clock pins are taken off the clock net here and hung on the register tree once it is
-# built. The registers on the same net are kept, to find that net's leaves afterwards.
+# The tree builder would give the SRAMs a macro tree of their own, clocked well before the
+# flops, so their clock pins are taken off the clock nets here and hung on the tree once it
+# is built.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -32,15 +37,7 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            set registers {}
-            foreach sink [$net getITerms] {
-                set master [[$sink getInst] getMaster]
-                if {[$sink isInputSignal] && [$master isSequential] && ![$master isBlock]
-                    && ![string match ICG* [$master getName]]} {
-                    lappend registers $sink
-                }
-            }
-            lappend macro_clock_pins [list $iterm $registers]
+            lappend macro_clock_pins [list $iterm [[lindex [$net getBTerms] 0] getName]]
             $iterm disconnect
         }
     }
@@ -48,61 +45,80 @@ foreach inst [$block getInsts] {
 utl::info FLW 20 "[llength $macro_clock_pins] macro clock pins taken off the clock nets"
 
 # Tree
-# Leaves take at most 20 sinks within 50 um, and the trunks a buffer every 80 um. Against 10
-# sinks within 30 um and 40 um this halved the clock buffers for the same skew (about 215 ps at
-# SS before repair) and cut the setup TNS from 27 to 8.5 ns. The root nets get no non-default
-# rule, since repair after the tree can stop on them (ODB-0445).
-set root_buffer [lsearch -inline $clock_buffers BUFx12_*]
+# Only the root nets are built, so every leaf driver is a sink at the same depth and no
+# buffer goes below a leaf. The design's fanout limit of 6 holds each trunk buffer to six
+# loads, which is how the H-tree is made to branch down to its clusters. Buffers may land on
+# the banks and are legalized into the channels next to them, because the tree builder's own
+# obstruction handling pushed whole branches to the banks' north edge, with unbuffered
+# detours of up to 150 um (tree trials of run r8c).
+set_max_fanout 6 [current_design]
 clock_tree_synthesis \
-    -buf_list $clock_buffers \
-    -root_buf $root_buffer \
+    -clk_nets {core_clk apb_clk} \
+    -buf_list BUFx12_ASAP7_75t_L \
+    -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_enable \
-    -sink_clustering_size 20 \
-    -sink_clustering_max_diameter 50 \
-    -distance_between_buffers 80 \
-    -apply_ndr none \
-    -repair_clock_nets
+    -sink_clustering_size 6 \
+    -sink_clustering_max_diameter 40 \
+    -distance_between_buffers 60 \
+    -balance_levels \
+    -no_obstruction_aware \
+    -apply_ndr none
+set_max_fanout 1000 [current_design]
 set_propagated_clock [all_clocks]
 
-# Long clock wires
-# A wire's delay grows with the square of its length, so the global route's detours hit the
-# unbuffered trunk wires hardest. In run r7 the register tree's first trunk net (eight sinks,
-# 71 fF) took 83.5 ps at FF on the placement estimate and 144.4 ps on the global route, 178
-# to 245 ps at SS from one global route to the next, and 439.6 ps at SS once the hold repair
-# after global route had crowded the rows, which clocked two depth banks 330 ps late. Over all 9,720 clock pins the global
-# route read 25.6 ps later than the estimate (standard deviation 23.0 ps, worst 107 ps); with
-# buffers every 60 um on the 14 longest clock wires (19 buffers) the spread fell to 15.4 ps.
-repair_clock_nets -max_wire_length 60
+# Root buffer
+# The clock pin's driver is a BUFx2 in the SDC, and 56 um of wire to the tree's first buffer
+# gave that buffer a 105 ps input slew, so a BUFx16f is placed at the pin.
+set pin_box [[$block findBTerm core_clk] getBBox]
+insert_buffer -net core_clk -buffer_cell BUFx16f_ASAP7_75t_L -buffer_name core_clk_root \
+    -location [list [expr {[$pin_box xMin] / 1000.0}] [expr {[$pin_box yMax] / 1000.0 + 1.0}]]
 
-# Macro clock pins on the register tree
-# Each pin joins the leaf net, among those that now clock its former registers, whose driver
-# is nearest to the pin.
+# Macro clock pins on the tree
+# Each SRAM clock pin (25 fF) gets a BUFx12 of its own beside it, fed from the earliest tree
+# net at SS among those that feed leaf drivers within 30 um of the pin. The SRAMs' 50 ps
+# input hold wants them early, and so does their read path. Hung straight on a leaf net, as
+# in run r8, a pin slowed every leaf beside it and its own slew reached 190 ps. Fed from
+# higher tree levels, the long feed wires slowed whole branches by up to 40 ps.
+estimate_parasitics -placement
+set leaf_drivers {}
+foreach driver [clock_leaf_drivers] {
+    dict lappend leaf_drivers [root_port $driver] $driver
+}
+set macro_buffer [$db findMaster BUFx12_ASAP7_75t_L]
+set macro_pins {}
 foreach entry $macro_clock_pins {
-    lassign $entry iterm registers
-    set box [$iterm getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best_net NULL
-    set best_distance inf
-    foreach net [lsort -unique [lmap sink $registers {$sink getNet}]] {
-        foreach driver [$net getITerms] {
-            if {![$driver isOutputSignal]} {
-                continue
-            }
-            lassign [$driver getAvgXY] found x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$found && $distance < $best_distance} {
-                set best_distance $distance
-                set best_net $net
-            }
-        }
+    lassign $entry iterm clock
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set feeds {}
+    foreach inst [dict get $leaf_drivers $clock] {
+        lassign [$inst getLocation] x y
+        set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+        lappend feeds [list $distance [get_property [pin_of $input] arrival_max_rise] [$input getNet]]
     }
-    if {$best_net eq "NULL"} {
-        utl::error FLW 21 "no leaf net found for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    $iterm connect $best_net
-    utl::info FLW 22 [format "%s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best_net getName] [expr {$best_distance / 1000.0}]]
+    set feeds [lsort -real -index 0 $feeds]
+    set near [lmap candidate $feeds {expr {[lindex $candidate 0] <= 30 ? $candidate : [continue]}}]
+    set feed [lindex [expr {[llength $near] ? [lsort -real -index 1 $near] : $feeds}] 0 2]
+    set index [llength $macro_pins]
+    set buffer [odb::dbInst_create $block $macro_buffer "${clock}_macro_leaf$index"]
+    [$buffer findITerm A] connect $feed
+    clock_net "${clock}_macro_leaf_net$index" [$buffer findITerm Y] [list $iterm]
+    place_at $buffer [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}]]
+    lappend macro_pins $iterm
+}
+detailed_placement
+
+# Leaf buffer sizes
+# A leaf buffer is quicker than a gate copy with the same load, so where a buffered core_clk
+# leaf arrives more than 5 ps before the leaves' median at SS, it takes the next smaller
+# buffer, as long as its slew stays under 55 ps.
+estimate_parasitics -placement
+set resized [match_leaf_drivers [leaf_median core_clk] 5 55 {{BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}}]
+utl::info FLW 28 "$resized leaf buffer steps to a smaller size"
+foreach iterm $macro_pins {
+    set pin [pin_of $iterm]
+    puts [format "%s at %.1f ps, slew %.1f ps (SS)" [get_full_name $pin] [get_property $pin arrival_max_rise] \
+        [get_property $pin slew_max_rise]]
 }
 
 # Constraints against the tree
@@ -115,21 +131,21 @@ set sdc_log [utl::teeStringEnd]
 source flow/checks/sdc.tcl
 set_propagated_clock [all_clocks]
 
-# Leaf balancing
-# The tree builder left its leaves about 145 ps apart at SS even with local gates, so early
-# leaves are delayed with BUFx2 chains (about 20 ps each) to within 5 ps of the latest. Padding
-# only to the 95th percentile left 8,881 hold misses, with margin, at FF, against 6,957 when
-# padding to the latest leaf. Taking out the tree builder's own delay buffers first made it
-# 7,510, so they stay.
-foreach clock {core_clk apb_clk} {
-    set added [balance_clock_leaves $clock BUFx2_ASAP7_75t_L 20 5 12]
-    utl::info FLW 26 "$clock: $added balancing buffers"
+# Scan order by leaf
+for {set chain 0} {$chain < 8} {incr chain} {
+    lassign [order_chain_by_leaf $chain] flops leaves
+    puts "chain $chain: $flops flops over $leaves leaves"
 }
+utl::info FLW 29 "[remove_idle_buffers] buffers left without loads removed"
 detailed_placement
+source flow/checks/endpoints.tcl
 
 estimate_parasitics -placement
 puts "before repair: setup [sta::format_time [sta::worst_slack_cmd max] 2], hold [sta::format_time [sta::worst_slack_cmd min] 2]"
 report_clock_skew -setup -scenes slow
+report_clock_skew -hold -scenes fast
+report_clock_latency -scenes slow
+report_clock_leaves
 
 # Timing repair
 # Setup at SS and hold at FF in one pass, both corners loaded. The hold margin covers the gap
@@ -137,8 +153,6 @@ report_clock_skew -setup -scenes slow
 # r5. SLVT is freed again for setup, under the same 32% cap as after placement.
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_base
-# The hold repair stops with RSZ-0060 at its cap of 20% more cells. In run r7 it got there
-# after its last 1,200 buffers had moved the hold TNS by 3 ps, so the stage goes on from there.
 if {[catch {repair_timing -setup -hold -setup_margin 20 -hold_margin 8 -repair_tns 50 -verbose} message]} {
     puts "repair stopped: $message"
 }
@@ -182,6 +196,7 @@ report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
 report_clock_latency -scenes slow
 report_clock_latency -scenes fast
+report_clock_leaves
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators

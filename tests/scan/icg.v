@@ -1,4 +1,4 @@
-// Model of the ASAP7 clock gate, which read_liberty leaves out since the cell has a statetable
+// Models of the ASAP7 clock gates, which read_liberty leaves out since the cells have a statetable
 module ICGx1_ASAP7_75t_R (
     input  CLK,
     input  ENA,
@@ -16,5 +16,22 @@ always @(CLK or ENA or SE) begin
 end
 
 assign GCLK = CLK & enable;
+
+endmodule
+
+// The clock tree stage puts the LVT ICGx5 in place of every gate, with the same function.
+module ICGx5_ASAP7_75t_L (
+    input  CLK,
+    input  ENA,
+    input  SE,
+    output GCLK
+);
+
+ICGx1_ASAP7_75t_R gate (
+    .CLK(CLK),
+    .ENA(ENA),
+    .SE(SE),
+    .GCLK(GCLK)
+);
 
 endmodule

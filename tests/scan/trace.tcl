@@ -20,20 +20,20 @@ proc read_text {name} {
 }
 
 # Cell models
-# A cell is classed by its model: a scan flop has SI, SE and Q or QN, a clock gate has CLK,
-# ENA, SE and GCLK, and a cell without state whose output reduces to its one input (possibly
+# A cell is classed by its model: a clock gate has CLK, ENA, SE and GCLK, a scan flop has SI,
+# SE and Q or QN, and a cell without state whose output reduces to its one input (possibly
 # inverted) or to the AND of its two inputs is a buffer, an inverter or an AND.
 proc cell_kind {inputs outputs assigns stateful} {
     if {[llength $outputs] != 1} {
         return [list other 0]
     }
     set output [lindex $outputs 0]
+    if {[lsort $inputs] eq {CLK ENA SE} && $output eq "GCLK"} {
+        return [list gate 0]
+    }
     if {$stateful} {
         if {"SI" in $inputs && "SE" in $inputs && $output in {Q QN}} {
             return [list scan [expr {$output eq "QN"}]]
-        }
-        if {[lsort $inputs] eq {CLK ENA SE} && $output eq "GCLK"} {
-            return [list gate 0]
         }
         return [list other 0]
     }

@@ -2,6 +2,8 @@
 
 hiz_unit has eight scan chains, stitched by `flow/scan.tcl` after global placement. Chains 0 to
 6 take the core_clk flops and chain 7 the apb_clk flops, each from `scan_in[n]` to `scan_out[n]`.
+The clock tree stage stitches every chain again, with the same flops, in the order of their
+clock leaves, so a database from before the tree and one from after it have different orders.
 The flops are ASAP7 SDFH cells, which have only a QN output, so every flop inverts the bit it
 passes on and a chain's polarity follows the parity of its length. `run.sh` shifts a pattern
 through every chain in a four-state gate-level simulation of a database and checks what comes
@@ -23,8 +25,8 @@ file is missing, or any step fails.
 
 1. `netlist.tcl` writes the flat netlist with OpenROAD, without fillers, decaps and taps.
 2. Yosys `read_liberty` turns the kit's slow-corner Liberty files into cell models. It leaves
-   out the clock gate (ICGx1_ASAP7_75t_R), whose model is `icg.v`, and the macros use the
-   models in `model/`.
+   out the clock gates (ICGx1_ASAP7_75t_R in the RTL, ICGx5_ASAP7_75t_L after the clock tree),
+   whose models are in `icg.v`, and the macros use the models in `model/`.
 3. `trace.tcl` follows each chain in the netlist from `scan_in` through SI and QN to the next
    SI, through any buffers and inverters, to the AND with scan_en that drives `scan_out`. A
    chain fails when it breaks, forks, loops, holds no flop, ends on another port or has flops
@@ -39,17 +41,17 @@ file is missing, or any step fails.
 
 ## Results
 
-| Chain | Clock | Placed database (3_3_repair, current RTL) | Routed database of run r5 (6_final) |
-|---|---|---|---|
-| 0 | core_clk | 1349 flops, 1349 inversions, PASS | 1352 flops, 1352 inversions, PASS |
-| 1 | core_clk | 1349 flops, 1349 inversions, PASS | 1352 flops, 1352 inversions, PASS |
-| 2 | core_clk | 1349 flops, 1349 inversions, PASS | 1353 flops, 1353 inversions, PASS |
-| 3 | core_clk | 1349 flops, 1349 inversions, PASS | 1352 flops, 1352 inversions, PASS |
-| 4 | core_clk | 1349 flops, 1349 inversions, PASS | 1353 flops, 1353 inversions, PASS |
-| 5 | core_clk | 1349 flops, 1349 inversions, PASS | 1352 flops, 1352 inversions, PASS |
-| 6 | core_clk | 1350 flops, 1350 inversions, PASS | 1354 flops, 1354 inversions, PASS |
-| 7 | apb_clk | 80 flops, 80 inversions, PASS | 80 flops, 80 inversions, PASS |
-| Run time | | 180 s | 198 s |
+| Chain | Clock | Placed database (3_3_repair, current RTL) | Routed database of run r5 (6_final) | Clock-tree database of run r8c (4_cts, by leaf) |
+|---|---|---|---|---|
+| 0 | core_clk | 1349 flops, 1349 inversions, PASS | 1352 flops, 1352 inversions, PASS | 1349 flops, 1349 inversions, PASS |
+| 1 | core_clk | 1349 flops, 1349 inversions, PASS | 1352 flops, 1352 inversions, PASS | 1349 flops, 1349 inversions, PASS |
+| 2 | core_clk | 1349 flops, 1349 inversions, PASS | 1353 flops, 1353 inversions, PASS | 1349 flops, 1349 inversions, PASS |
+| 3 | core_clk | 1349 flops, 1349 inversions, PASS | 1352 flops, 1352 inversions, PASS | 1349 flops, 1349 inversions, PASS |
+| 4 | core_clk | 1349 flops, 1349 inversions, PASS | 1353 flops, 1353 inversions, PASS | 1349 flops, 1349 inversions, PASS |
+| 5 | core_clk | 1349 flops, 1349 inversions, PASS | 1352 flops, 1352 inversions, PASS | 1349 flops, 1349 inversions, PASS |
+| 6 | core_clk | 1350 flops, 1350 inversions, PASS | 1354 flops, 1354 inversions, PASS | 1350 flops, 1350 inversions, PASS |
+| 7 | apb_clk | 80 flops, 80 inversions, PASS | 80 flops, 80 inversions, PASS | 80 flops, 80 inversions, PASS |
+| Run time | | 180 s | 198 s | 181 s |
 
 Every inversion comes from a flop. No inverter sits on a scan path, and the placed database has
 only the port buffers and the scan_out gate there. In run r5 the hold repair put 938 to 1591
