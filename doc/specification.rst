@@ -474,21 +474,179 @@ when the entry is written, the lanes' write word, and the streamer's link
 data registers. Their SE pins take scan_en, so every gated register shifts
 in shift mode.
 
-The core clock enters at the middle of the south edge and is built as one
-tree for flops and macros. The macros' clock pins are hung on the register
-tree after CTS.
-
 The gated registers do not stay together in placement. A bit of a stage or
 queue entry sits near the lane and bank that use it, so the 512 registers
 behind one gate cover most of the core, and the tree under a single gate
-left up to 250 ps between its own registers (run r6). Before CTS the flow
-therefore gives each gate a copy for every 1,000 um2 that its registers
-cover, with at least 32 registers each, placed at the centre of its
-registers. Each copy then roots a small local tree, and the gates' enables
-are buffered out to all copies. The tree builder still leaves its leaves
-about 170 ps apart, so after CTS each leaf that arrives early at SS is
-delayed by a chain of BUFx2 cells (about 20 ps each) until it lies within
-8 ps of the 95th percentile of the leaf arrivals.
+left up to 250 ps between its own registers (run r6). The clock tree stage
+therefore splits the registers of each gate into groups of at most 16 that
+span at most 40 um (width plus height), gives every group its own copy of
+the gate at the centre of the group, and buffers the enables out to the
+copies. The copies are the LVT ICGx5 rather than the RVT ICGx1 that the RTL
+instantiates. Both load the clock with 2.4 fF, and the ICGx5 drives a full
+group within the clock slew limit at SS. The 21 gates of the RTL become 777
+copies, and each copy drives its registers directly, with no buffer below
+it.
+
+Clock plan
+----------
+
+Every register is clocked through the same sequence of cells, with about the
+same load on each, so the tree is balanced by its structure and needs no
+delay chains. For core_clk the sequence is:
+
+#. a BUFx16f beside the clock pin, at the middle of the south edge;
+#. an H-tree of BUFx12, each driving at most six loads, with the leaf
+   drivers as its only sinks;
+#. a cluster buffer (BUFx12) for every six leaf drivers within 40 um;
+#. a leaf driver for every group of at most 16 registers spanning at most
+   40 um: the group's copy of its clock gate, or a leaf buffer (BUFx2 to
+   BUFx4f) for registers that the RTL clocks straight from the pin;
+#. the registers.
+
+The tree builder is given only the root nets, so it balances the gate copies
+and leaf buffers as equal sinks and adds nothing below them. The SRAM clock
+pins are taken off the clock net before the tree is built and get a BUFx12
+each afterwards, fed from the earliest cluster net within 30 um of the pin.
+apb_clk has the same leaves and one cluster level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 10 20 20 20
+
+   * - Clock
+     - Sinks
+     - Leaves
+     - Insertion at SS
+     - Leaf spread at SS
+     - Clock pin slew at SS
+   * - core_clk
+     - 9,446 registers and 12 SRAM pins
+     - 923
+     - 300 ps
+     - 50 ps
+     - 60 ps
+   * - apb_clk
+     - 82 registers
+     - 8
+     - 95 ps
+     - 10 ps
+     - 60 ps
+
+The table gives the targets. Run r8c measured them after the tree and after
+global route (leaf means on late derates, clock pins of registers and SRAMs):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure at SS
+     - Target
+     - After the tree (placement estimate)
+     - After global route
+   * - core_clk median leaf
+     - 300 ps
+     - 297 ps
+     - 378 ps
+   * - core_clk leaf means
+     - within 25 ps of the median
+     - 271 to 332 ps
+     - 334 to 474 ps
+   * - SRAM clock pins
+     - level with the registers or ahead
+     - 292 to 324 ps
+     - 359 to 409 ps
+   * - apb_clk leaf means
+     - 95 ps
+     - 91 to 93 ps
+     - 95 to 97 ps
+   * - worst clock pin slew
+     - 60 ps
+     - 60.3 ps
+     - 78.9 ps (3 of 931 leaves over 60 ps)
+
+Leaf size
+~~~~~~~~~
+
+The clock pin slew limit is 60 ps at every register and SRAM clock pin. The
+sign-off clocks check reads it at TT, and we build to it at SS, where slews
+are longest. An SDFHx1 clock pin loads 0.5 fF, so 16 of them come to 8 fF.
+A group that spans 40 um needs about 60 um of wire, which is 14 fF at
+0.23 fF/um, so a leaf driver sees about 22 fF. At SS an ICGx5 drives that
+with about 50 ps of slew, which leaves 10 ps for the routed wire. The 9,446
+core_clk registers then need at least 590 leaves, and the span limit and
+the gate boundaries make it 923 (777 gate copies and 146 leaf buffers).
+
+A leaf buffer is quicker than a gate copy with the same load, so a buffered
+leaf that arrives more than 5 ps before the leaves' median takes the next
+smaller buffer, down to BUFx2, as long as its slew stays under 55 ps.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+923 leaves in clusters of six give about 154 cluster buffers, and a fanout
+of six needs three H-tree levels above them (6 x 6 x 6 = 216) and a root.
+Every core_clk register is therefore behind the pin buffer, four or five
+BUFx12 and its leaf driver. A BUFx12 with six loads and up to 60 um of wire
+takes 30 to 50 ps at SS and a leaf driver 20 to 50 ps, so we expect about
+300 ps at SS, against 490 ps in run r8 with its delay chains. apb_clk has
+two BUFx12 levels and a leaf buffer, about 95 ps.
+
+The sign-off clocks check holds every register on a port path within 50 ps
+of its clock's mean arrival at every corner. We aim for all leaf means
+within 25 ps of the median at SS, which leaves the other 25 ps to routing.
+The H-tree's branches are not all equally long, because its buffers are
+legalized into the channels between the banks, so after the tree the leaves
+spread by 61 ps. The spread is a property of the branches, not of the
+leaves: within one leaf the registers lie within 5 ps of each other.
+
+The global route adds about 80 ps to the median and widens the spread to
+140 ps. 905 of the 923 leaves lie between 333 and 420 ps, and 18 form a
+tail above 420 ps. The M5 estimate is optimistic for the leaf nets, which
+reach their pins on M2 and M3, and the trunks detour around the banks. The
+tail is the lanes' and queue's gated leaves in the bank channels, where the
+routing is most crowded. Both mean that the target and the 60 ps slew are
+not yet met on routed parasitics, and that the tree should be estimated on
+the layers that the router gives it.
+
+Trunks
+~~~~~~
+
+The tree is built with BUFx12 alone (1.4 fF input), so every level has the
+same cell. Clock nets route on M4 to M7, and the tree is estimated on M5
+(19.3 ohm/um, 0.23 fF/um) instead of the kit's 51 ohm/um average. A 60 um
+segment of M5 has 1.16 kohm and 13.6 fF, about 8 ps of wire delay against
+13 ps at the kit's average, and the tree builder places a buffer every 60 um.
+The tree's own handling of blockages pushed whole branches to the banks'
+north edge, with unbuffered wires of up to 150 um, so it is turned off, and
+the buffers that land on a bank are legalized into the channel beside it.
+The tree builder branches by the design's fanout limit, which the stage sets
+to 6 while the tree is built.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM clock pin loads 25 fF. Hung straight on a leaf net, as in run r8,
+it slowed every leaf on that net and its own slew reached 190 ps. Behind its
+own BUFx12 it sees under 35 ps of slew. The SRAM inputs need 50 ps of hold
+and the read path (218 ps clock-to-output, about 660 ps to the lanes'
+registers) is the tightest memory path, so an SRAM wants its clock ahead of
+the registers rather than behind them. Fed from the earliest cluster net
+near its pin, each SRAM is clocked within 25 ps of the registers' median,
+between 292 and 324 ps at SS (run r8c). Feeding it from a higher level put
+it 150 ps ahead, and the long feed wires slowed whole branches by up to
+40 ps, so we keep the SRAMs level with the registers and let hold repair
+cover their inputs.
+
+Scan order
+~~~~~~~~~~
+
+The chains are stitched by location after placement, so that placement and
+its checks see them, and stitched again after the tree. Each chain keeps its
+flops, and they are ordered leaf by leaf: the leaves climb the west half of
+the chain's strip and come back down the east half, and within a leaf each
+flop is followed by the nearest one left. A shift path then runs between
+registers of one leaf driver except at the about 160 leaf changes of each
+core_clk chain.
 
 Floorplan
 ---------
