@@ -1,0 +1,265 @@
+# Timing and electrical repair on the routed database
+
+set ::clock_tree_built 1
+set stage_input $::env(BUILD_DIR)/5_2_route.odb
+source flow/setup.tcl
+set_thread_count 4
+
+set block [ord::get_db_block]
+file mkdir $build/reports
+
+proc report_margins {label} {
+    set figures {}
+    foreach {corner side} {slow max slow min fast min} {
+        set scene [sta::find_scene $corner]
+        lappend figures "$corner $side [sta::format_time [sta::worst_slack_scene $scene $side] 2]"
+        lappend figures "tns [sta::format_time [sta::total_negative_slack_scene_cmd $scene $side] 2]"
+    }
+    puts "$label: [join $figures {, }]"
+}
+
+# Connections of every signal net, as sorted pairs of instance and pin
+proc net_connections {block} {
+    set connections {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+        }
+        dict set connections [$net getName] [lsort $pins]
+    }
+    return $connections
+}
+
+proc footprint {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} name
+    return $name
+}
+
+# Extracted parasitics
+# The kit has one set of extraction rules, so the detailed route's SPEF goes into each corner.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_2_route.spef
+}
+report_margins "before repair"
+
+# Cells and connections before the repair
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [footprint [$inst getMaster]]
+}
+set connections_before [net_connections $block]
+
+remove_fillers
+global_route -start_incremental
+
+# Electrical repair
+repair_design
+
+# Setup repair
+# SLVT is freed under the same 32% cap as in the earlier stages. A Vt swap keeps the cell's
+# pins, so it costs no routing.
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $dont_use_base
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 200 -skip_buffer_removal -verbose
+set_dont_use $dont_use
+
+# Hold repair
+# Hold misses at macro inputs are left to the clock tree, whose macro clock pins hang at the far
+# end of long leaf wires, up to 120 ps after the launching registers. Every net on their worst
+# paths is held, since the repair otherwise pads those paths further up.
+set hold_margin 5
+set held_nets {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max [expr {$hold_margin * 1e-12}]] {
+    if {![[[sta::sta_to_db_inst [[$path_end pin] instance]] getMaster] isBlock]} {
+        continue
+    }
+    foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port]} {
+            break
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+            break
+        }
+        lappend held_nets [get_nets -of_objects $pin]
+    }
+}
+set held_nets [lsort -unique $held_nets]
+utl::info FLW 60 "[llength $held_nets] nets on hold paths into macro pins held from repair"
+set_dont_touch $held_nets
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1 -verbose} message]} {
+    puts "hold repair stopped: $message"
+}
+unset_dont_touch $held_nets
+report_margins "after repair"
+
+# SLVT share
+set slvt [llength [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL"]]
+set cells [llength [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_*"]]
+set slvt_share [expr {100.0 * $slvt / $cells}]
+puts [format "SLVT: %d of %d cells (%.1f%%)" $slvt $cells $slvt_share]
+if {$slvt_share > 32.0} {
+    utl::error FLW 61 [format "SLVT share %.1f%% is over 32%%" $slvt_share]
+}
+
+# Changed cells
+# New and resized cells are legalized around the others, which are locked in place meanwhile.
+set changed_cells {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [footprint [$inst getMaster]]} {
+        lappend changed_cells $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+utl::info FLW 62 "[llength $changed_cells] new or resized cells"
+
+# Changed nets
+# A net is routed again when its pins changed or one of its cells was added or resized.
+set changed_nets {}
+dict for {name pins} [net_connections $block] {
+    if {![dict exists $connections_before $name] || [dict get $connections_before $name] ne $pins} {
+        dict set changed_nets $name 1
+    }
+}
+foreach inst $changed_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed_nets [$net getName] 1
+        }
+    }
+}
+
+# Neighbours of changed cells
+# The signal nets of cells within 0.2 um of a changed cell are routed again as well, so that
+# their pin access can change with the new cells. Clock nets keep their wires. Changed cells
+# are binned by 10 um squares to find the neighbours.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(0.2 * $dbu)}]
+set bin [expr {10 * $dbu}]
+set bins {}
+foreach inst $changed_cells {
+    set box [$inst getBBox]
+    set found [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    for {set x [expr {[lindex $found 0] / $bin}]} {$x <= [lindex $found 2] / $bin} {incr x} {
+        for {set y [expr {[lindex $found 1] / $bin}]} {$y <= [lindex $found 3] / $bin} {incr y} {
+            dict lappend bins $x,$y $found
+        }
+    }
+}
+set neighbours 0
+foreach inst $locked {
+    set box [$inst getBBox]
+    set near 0
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+        for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+            if {![dict exists $bins $x,$y]} {
+                continue
+            }
+            foreach found [dict get $bins $x,$y] {
+                lassign $found x0 y0 x1 y1
+                if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+                    set near 1
+                }
+            }
+        }
+    }
+    if {!$near} {
+        continue
+    }
+    incr neighbours
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+            dict set changed_nets [$net getName] 1
+        }
+    }
+}
+utl::info FLW 67 "$neighbours cells next to changed cells"
+
+foreach name [dict keys $changed_nets] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+utl::info FLW 63 "[dict size $changed_nets] nets to route again"
+global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion.rpt
+
+# Detailed route
+# The router can stop with DRT-1231 (a pin without an access point) on nets that no change
+# touched. Their wires are removed as well and the route is run again, at most three times.
+set_thread_count 8
+set drc_report $build/reports/5_3_eco_drc.rpt
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $route_log]
+    if {$attempt == 3 || [llength $pins] == 0} {
+        utl::error FLW 64 "detailed route failed: $message"
+    }
+    foreach {-> pin} $pins {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} {
+            utl::error FLW 68 "no instance for $pin"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        utl::info FLW 65 "routing [$net getName] again for $pin"
+    }
+}
+set_thread_count 4
+check_antennas
+
+puts "drc violations [drt::detailed_route_num_drvs]"
+
+if {![design_is_routed]} {
+    utl::error FLW 66 "the ECO left unrouted nets"
+}
+global_connect
+write_db $build/5_3_eco.odb
+
+# Timing on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit(RCX_RULES)
+write_spef $build/5_3_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_3_eco.spef
+}
+report_margins "after route"
+
+utl::teeFileBegin $build/reports/5_3_eco.txt
+foreach {corner side} {slow max slow min fast min} {
+    set scene [sta::find_scene $corner]
+    puts "worst slack $side [sta::format_time [sta::worst_slack_scene $scene $side] 2] ($corner)"
+    puts "tns $side [sta::format_time [sta::total_negative_slack_scene_cmd $scene $side] 2] ($corner)"
+}
+report_design_area
+report_checks -path_delay min -corner slow -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::teeFileEnd
