@@ -56,6 +56,15 @@ set connections_before [net_connections $block]
 remove_fillers
 global_route -start_incremental
 
+# Port nets
+# Nets on the block's ports are held from every repair. In a first try, twelve quad_in_depth
+# nets that had got a hold buffer at the port stopped the router with DRT-0206 (a pin that
+# the route never reached).
+set port_nets [lsort -unique [lmap bterm [$block getBTerms] {$bterm getNet}]]
+foreach net $port_nets {
+    $net setDoNotTouch 1
+}
+
 # Electrical repair
 repair_design
 
@@ -96,6 +105,9 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1 
     puts "hold repair stopped: $message"
 }
 unset_dont_touch $held_nets
+foreach net $port_nets {
+    $net setDoNotTouch 0
+}
 report_margins "after repair"
 
 # SLVT share
@@ -143,54 +155,6 @@ foreach inst $changed_cells {
         }
     }
 }
-
-# Neighbours of changed cells
-# The signal nets of cells within 0.2 um of a changed cell are routed again as well, so that
-# their pin access can change with the new cells. Clock nets keep their wires. Changed cells
-# are binned by 10 um squares to find the neighbours.
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {round(0.2 * $dbu)}]
-set bin [expr {10 * $dbu}]
-set bins {}
-foreach inst $changed_cells {
-    set box [$inst getBBox]
-    set found [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    for {set x [expr {[lindex $found 0] / $bin}]} {$x <= [lindex $found 2] / $bin} {incr x} {
-        for {set y [expr {[lindex $found 1] / $bin}]} {$y <= [lindex $found 3] / $bin} {incr y} {
-            dict lappend bins $x,$y $found
-        }
-    }
-}
-set neighbours 0
-foreach inst $locked {
-    set box [$inst getBBox]
-    set near 0
-    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-        for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
-            if {![dict exists $bins $x,$y]} {
-                continue
-            }
-            foreach found [dict get $bins $x,$y] {
-                lassign $found x0 y0 x1 y1
-                if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
-                    set near 1
-                }
-            }
-        }
-    }
-    if {!$near} {
-        continue
-    }
-    incr neighbours
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-            dict set changed_nets [$net getName] 1
-        }
-    }
-}
-utl::info FLW 67 "$neighbours cells next to changed cells"
 
 foreach name [dict keys $changed_nets] {
     set net [$block findNet $name]
