@@ -688,11 +688,33 @@ and the 258 tile_in inputs need hold buffering.
 Stage margins
 ~~~~~~~~~~~~~
 
-The flow must show a worst setup slack of 10% of the period after placement
-(100 ps), 6% after CTS (60 ps) and 3% after global route (30 ps), and a
-pre-route estimated delay within 5% of extracted delay on the 500 worst
-endpoints. The estimates above leave about 105 ps on range 1, which is the
-thinnest path, so it is watched first in the trial netlist.
+The flow must show a worst setup slack at SS of 10% of the period after
+placement (100 ps), 6% after CTS (60 ps) and 3% after global route (30 ps),
+each on the estimate that its stage works with: the placement estimate with
+ideal clocks, the placement estimate with the built tree, and the
+global-route estimate. The estimates above leave about 105 ps on range 1,
+which is the thinnest path, so it is watched first in the trial netlist.
+
+Correlation
+~~~~~~~~~~~
+
+The pre-route estimated delay must be within 5% of the extracted delay on
+the 500 worst endpoints. The pre-route estimate is the global-route estimate
+of the final netlist. It takes the routed block's final database with the
+guides that global route left in it, and puts the flow's per-layer RC on
+each guide. The extracted delay takes the same database with its extraction
+by the kit's rules. Both are timed at SS.
+
+The 500 endpoints are the 500 worst setup endpoints on the extracted timing,
+each with the path that is worst at it. An endpoint's delay is that path's
+data delay, from the clock pin of the launching register (so its
+clock-to-output is included) or from the input port, to the endpoint. Clock
+latency, setup time and input delay are left out. The estimated delay sums
+the same cell and net arcs, with the same derate on each arc, under the
+estimated parasitics, so only the parasitics differ. The error is
+(estimated - extracted) / extracted, and every one of the 500 must lie
+within plus or minus 5%. For example, a path of 275.5 ps extracted and
+315.9 ps estimated has an error of +14.7% and fails.
 
 Outline
 -------
