@@ -91,10 +91,21 @@ if {[file extension $stage_input] eq ".odb"} {
 write_list layers.txt [list "signal $signal_layers" "clock $clock_layers"]
 
 # Per-layer RC
-# Each layer gets the larger of the kit's correlated value and its extraction rules: resistance
-# from the rules' RESOVER table, capacitance for a minimum-width wire between two neighbours at
-# the smallest tabulated spacing, over and under the adjacent layers. M8 and M9 have no kit value,
-# and without one the drop analysis stops (PSM-0021).
+# The signal layers M2 to M7 and the estimated wires take the table that flow/rc_table.py fitted
+# to a routed run, extracted with the kit's own rules. M1, which carries only pin access, and the
+# grid's M8 and M9 get the larger of the kit's correlated value and its extraction rules:
+# resistance from the rules' RESOVER table, capacitance for a minimum-width wire between two
+# neighbours at the smallest tabulated spacing, over and under the adjacent layers. M8 and M9
+# have no kit value, and without one the drop analysis stops (PSM-0021).
+set measured_file [open flow/rc_table.txt]
+set measured_rc {}
+foreach line [split [read $measured_file] \n] {
+    if {[lindex $line 0] in {layer wire}} {
+        dict set measured_rc [lindex $line 0] [lindex $line 1] [lrange $line 2 3]
+    }
+}
+close $measured_file
+
 set rc_file [open $kit(SET_RC_TCL)]
 set kit_rc_text [read $rc_file]
 close $rc_file
@@ -123,7 +134,9 @@ for {set level 1} {$level <= 9} {incr level} {
 set rc_table {}
 dict for {layer values} $rules_rc {
     lassign $values res cap
-    if {[dict exists $kit_rc $layer]} {
+    if {[dict exists $measured_rc layer $layer]} {
+        lassign [dict get $measured_rc layer $layer] res cap
+    } elseif {[dict exists $kit_rc $layer]} {
         lassign [dict get $kit_rc $layer] kit_res kit_cap
         set res [expr {max($res, $kit_res)}]
         set cap [expr {max($cap, $kit_cap)}]
@@ -140,18 +153,12 @@ foreach {command} [regexp -all -inline -line {^set_layer_rc -via .*$} $kit_rc_te
 write_list rc_table.txt $rc_table
 
 # Estimated wires
-# Signals take the mean of M2 to M7 and clocks the kit's value, neither below the kit's own estimate.
-set signal_res 0.0
-set signal_cap 0.0
-foreach layer {M2 M3 M4 M5 M6 M7} {
-    lassign [dict get $rules_rc $layer] res cap
-    set signal_res [expr {$signal_res + $res / 6}]
-    set signal_cap [expr {$signal_cap + $cap / 6}]
+# Wires whose layers are not known yet take the routed run's extracted totals over the Steiner
+# length of the same nets, for signal and clock nets apart.
+foreach kind {signal clock} {
+    lassign [dict get $measured_rc wire $kind] res cap
+    set_wire_rc -$kind -resistance $res -capacitance $cap
 }
-regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $kit_rc_text -> kit_res kit_cap
-set_wire_rc -signal -resistance [expr {max($signal_res, $kit_res)}] -capacitance [expr {max($signal_cap, $kit_cap)}]
-regexp {set_wire_rc -clock -resistance (\S+) -capacitance (\S+)} $kit_rc_text -> kit_res kit_cap
-set_wire_rc -clock -resistance $kit_res -capacitance $kit_cap
 
 # Constraints
 # The flow times the test pins instead of holding them (see constraints/func.sdc).
