@@ -93,6 +93,7 @@ holds the clock pins to its own limit.
 | `make synth`, `make floorplan`, `make place` | the flow stages, each writing its database under `build/hiz_unit` |
 | `make model` | the two Murphi models (needs Debian's `rumur`), outside CI |
 | `make cts`, `make route`, `make final` | clock tree, global and detailed routing, fill, extraction and GDS |
+| `make handoff` | the hand-off views from the final database into `build/hiz_unit/handoff`: GDS, LEF abstract, Liberty models for func and shift at SS, TT and FF, netlists with and without physical cells, SPEF and SDC by mode, each read back by the tool that consumes it |
 | `make signoff` | the whole flow from a clean checkout to GDS, the own checks (scan shift simulation, four-state reset check, stage margins, correlation, cell count and SLVT share), then `signoff run signoff/hiz_unit.toml`, outside CI |
 
 The test command is `make ci`, which `.ci/run` calls.
