@@ -149,12 +149,12 @@ scan-capture: $(BUILD)/6_final.gds
 margins correlation final-targets: $(BUILD)/6_final.gds
 	BUILD_DIR=$(BUILD) $(OPENROAD) -no_init -exit flow/checks/$(subst -,_,$@).tcl 2>&1 | tee $(BUILD)/logs/$@.log | grep -E '^(target|FAIL|\[ERROR)'
 
-# The whole flow to GDS from a clean build, the own checks, then the full sign-off. Every part
+# The whole flow to GDS from a clean build, the hand-off views, the own checks, then the full sign-off. Every part
 # runs even when an earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record
 # writes the run's figures to runs/signoff.csv, which later runs are compared with.
 signoff: final
 	status=0; \
-	for check in $(OWN_CHECKS); do \
+	for check in handoff $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
 	done; \
 	signoff run signoff/hiz_unit.toml --out $(BUILD)/signoff -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
@@ -173,5 +173,6 @@ xprop:
 
 ci: function xprop ci-flow
 
-# Clock tree, routing and the final database
+# Clock tree, routing, the final database and the hand-off views
 -include flow/backend.mk
+-include flow/handoff.mk

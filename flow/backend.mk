@@ -38,8 +38,11 @@ $(BUILD)/5_2_route.odb: $(BUILD)/keys/drt.key
 # Fill, parasitics, reports and GDS
 final: $(BUILD)/6_final.gds
 
-$(BUILD)/keys/final.key: $(BUILD)/5_2_route.odb FORCE
-	$(call key,$@,$(BUILD)/5_2_route.odb $(SETUP) flow/final.tcl)
+# Timing and electrical repair on the routed database
+include flow/eco.mk
+
+$(BUILD)/keys/final.key: $(BUILD)/5_3_eco.odb FORCE
+	$(call key,$@,$(BUILD)/5_3_eco.odb $(SETUP) flow/final.tcl)
 
 $(BUILD)/6_final.gds: $(BUILD)/keys/final.key
 	$(call stage,final)
