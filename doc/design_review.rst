@@ -145,7 +145,9 @@ the run table.
        11353da, with the stage 4 fields registered from stage 3, passed by
        k-induction at depth 14 (smtbmc, yices), and a yosys SAT proof showed
        the new 4 to 1 reductions equal to the masked compare trees for every
-       value and coverage. Seven edits of the new logic each failed
+       value and coverage. The same comparison of quad_queue, fed within six
+       credits, found no difference in the first 12 cycles after a reset,
+       and its 13th cycle did not finish in 30 minutes. Seven edits of the new logic each failed
        test=forward: no history match, no merge register match in stage 3,
        the two matches in the wrong order, the merge match without its valid
        bit, use_merge without the reject, a pop after a push reading the
