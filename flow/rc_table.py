@@ -130,10 +130,10 @@ print("# fF/um, um. Rows: layer NAME R C ESTIMATED_LENGTH ROUTED_LENGTH, and wir
 for index, layer in enumerate(layers):
     print(f"layer {layer} {res_fit[index]:.5g} {cap_fit[index]:.5g} {guided[index]:.0f} {routed[index]:.0f}")
 
-# Wires whose layers are not known yet: extracted totals over the Steiner length of the same
-# nets, and of every clock net
+# Wires whose layers are not known yet: the same least squares against the Steiner length, over
+# the same nets and over every clock net
 for kind, names in (("signal", signal), ("clock", clock)):
-    length = sum(steiner[name][1] for name in names)
-    res = sum(extracted[name][0] for name in names) / length
-    cap = sum(extracted[name][1] for name in names) / length
-    print(f"wire {kind} {res:.5g} {cap:.5g} {length:.0f}")
+    steiner_length = numpy.array([[steiner[name][1]] for name in names])
+    res = numpy.linalg.lstsq(steiner_length, numpy.array([extracted[name][0] for name in names]), rcond=None)[0][0]
+    cap = numpy.linalg.lstsq(steiner_length, numpy.array([extracted[name][1] for name in names]), rcond=None)[0][0]
+    print(f"wire {kind} {res:.5g} {cap:.5g} {steiner_length.sum():.0f}")
