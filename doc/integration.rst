@@ -4,46 +4,142 @@ hiz_unit integration notes
 The hiz_unit is a hard block with one copy in each shader core, so a GPU
 places up to eight copies. Each copy is independent, with its own clocks,
 resets, quad and result links, tile link to the memory system, APB window
-and scan chains, and the copies have no signals in common. The outline is about
-210 x 105 um, long side west to east, and is provisional until the trial
-synthesis. What happens at the ports is specified in the hiz_unit interface.
-This note covers what the rest of the chip must provide.
+and scan chains, and the copies have no signals in common. The block is
+227.34 x 115.83 um, with its core of 223.02 x 111.51 um inset by 2.16 um on
+every side, and its long side runs west to east. What happens at the ports
+is specified in the hiz_unit interface. This note covers what the rest of
+the chip must provide and what the hand-off views give it. Figures that name
+run r8 come from its final database and will be replaced by the release run.
+
+Pins
+----
+
+Every signal pin is a 0.032 x 0.192 um rectangle on the block's edge. Each
+interface sits on its edge in bus order, alternating between the edge's two
+layers, so that the pins of one layer are 0.192 um apart. Positions are in
+um from the block's lower left corner, along the edge (y on the west and
+east edges, x on the north and south edges), and give the first and last pin
+centre of the group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 12 22 22
+
+   * - Pins
+     - Edge
+     - Layers
+     - From
+     - To
+   * - quad_in_valid, quad_in_ready, quad_in_op, quad_in_x, quad_in_y,
+       quad_in_coverage, quad_in_depth (539)
+     - west
+     - M4, M6
+     - 32.028
+     - 83.792
+   * - res_out_valid, res_out_ready, res_out_culled, res_out_x, res_out_y,
+       res_out_mask (27)
+     - east
+     - M4, M6
+     - 56.652
+     - 59.148
+   * - tile_out_valid, tile_out_ready, tile_out_last, tile_out_data (259)
+     - north
+     - M5, M7
+     - 89.004
+     - 113.772
+   * - tile_in_valid, tile_in_ready, tile_in_last, tile_in_data (259)
+     - north
+     - M5, M7
+     - 150.444
+     - 175.212
+   * - scan_in[n] and scan_out[n] for chains 0 to 3
+     - south
+     - M5, M7
+     - 17.676 (chain 0)
+     - 99.152 (chain 3)
+   * - scan_en
+     - south
+     - M5
+     - 99.276
+     -
+   * - core_rst_n, core_clk, test_mode
+     - south
+     - M5, M7
+     - 113.580
+     - 113.772
+   * - scan_in[n] and scan_out[n] for chains 4 to 7
+     - south
+     - M5, M7
+     - 126.252 (chain 4)
+     - 197.200 (chain 7)
+   * - apb_clk, apb_rst_n, apb_psel, apb_penable, apb_pwrite, apb_pready,
+       apb_pslverr, apb_paddr, apb_pwdata, apb_prdata (79)
+     - south
+     - M5, M7
+     - 204.924
+     - 212.412
+
+core_clk is on M7 at x = 113.680 and apb_clk on M5 at x = 204.924. Each
+chain's scan_in is on M5 and its scan_out on M7, beside it. The supply pins
+are the M9 straps described under Power. The abstract gives every pin
+exactly.
 
 Clocks and resets
 -----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 15 70
+   :widths: 15 35 25 25
 
-   * - Pin
-     - Side
-     - Requirement
+   * - Clock
+     - Frequency
+     - Insertion delay at SS
+     - Insertion delay at FF
    * - core_clk
-     - south, middle
-     - 1.0 GHz in functional mode, 100 MHz in scan shift
+     - 1.0 GHz in func, 100 MHz in shift
+     - 422.6 ps (380 to 525)
+     - 252.1 ps (228 to 328)
    * - apb_clk
-     - south
-     - 100 MHz, asynchronous to core_clk, also 100 MHz in scan shift
+     - 100 MHz in both modes, asynchronous to core_clk
+     - 56.4 ps (54 to 59)
+     - 34.7 ps (33 to 36)
+
+The insertion delay is the mean clock arrival at the block's registers,
+measured from the clock pin on the extracted r8 database in func mode. The
+figures in parentheses are the earliest and latest rising arrival, which the
+Liberty models carry as clock-tree-path arcs. The port budgets below count
+from the mean, so the chip's tree must clock the registers on the other side
+of each link at the block's mean arrival, which means reaching the block's
+clock pin that much earlier than those registers. For example, a chip
+register that talks to the quad input at SS must be clocked 422.6 ps after
+core_clk reaches the block's pin. Each hand-off SDC repeats the means of its
+mode at SS, TT and FF in its head.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 25 45
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - Requirement
    * - core_rst_n
-     - south
-     - active low, may assert asynchronously, at least 60 ns with both
-       clocks running
+     - core_clk
+     - 60 ns
+     - active low, may assert asynchronously, with both clocks running
    * - apb_rst_n
-     - south
-     - active low, may assert asynchronously, at least 60 ns with both
-       clocks running
+     - apb_clk
+     - 60 ns
+     - active low, may assert asynchronously, with both clocks running
 
 Both resets are released inside the block through two-flop synchronizers,
-so the chip may drive them from any source. Either reset may be applied
-alone. An APB reset leaves the core, FUNC, CLEAR_DEPTH and the counters as
-they were, except that a register write in flight may or may not take
-effect. A core reset loses the open tile. quad_in_ready rises within 8
-core cycles after core_rst_n is released.
-
-The clock insertion delay inside the block (about 200 ps at SS, estimate) is
-part of the Liberty view, and the port budgets below are taken at the block's
-pins.
+so the chip may drive them from any source. The minimum length is six
+apb_clk periods, which covers the synchronizers and a register access that
+is crossing between the clocks. Either reset may be applied alone. An APB
+reset leaves the core, FUNC, CLEAR_DEPTH and the counters as they were,
+except that a register write in flight may or may not take effect. A core
+reset loses the open tile. quad_in_ready rises within 8 core cycles after
+core_rst_n is released.
 
 What the rest of the core must do
 ---------------------------------
@@ -72,7 +168,9 @@ Port timing
 -----------
 
 The budgets are the specification's and are taken outside the block, both
-ways. Every port is driven and loaded as by a BUFx2_ASAP7_75t_L cell with
+ways, from the mean clock arrival at the block's registers. Every core port
+meets a register with no logic in between. The sign-off constraints
+drive every input with a BUFx2_ASAP7_75t_L cell and load every output with
 4 fF.
 
 .. list-table::
@@ -104,10 +202,15 @@ ways. Every port is driven and loaded as by a BUFx2_ASAP7_75t_L cell with
      - both
      - 4 ns in shift
 
-The 539 quad input pins are centred on the west edge on M4 and M6, next to
-the input register. The result pins are on the east edge and the tile link
-pins along the north edge over the middle 120 um. APB, clocks, resets and
-scan are on the south edge, with core_clk at the middle.
+At the chip the block is timed by its Liberty models, one for each mode and
+corner. The func models give setup and hold arcs from core_clk or apb_clk to
+every functional input and clock-to-output arcs to every output, with the
+block's own clock tree inside. The scan ports are held at 0 in func, so they
+have arcs only in the shift models, which in turn have no arcs on the
+functional inputs, because the scan flops ignore their data pins while
+scan_en is 1. A chip mode therefore takes the model of its own mode. The
+models were written with no driving cell on any input, so the chip's timer
+adds its own drivers once.
 
 Scan
 ----
@@ -118,11 +221,30 @@ clocks. Shift runs at 100 MHz on both clocks from their own pins, with
 scan_en and test_mode at 1. In test_mode the reset synchronizers are bypassed
 and the tester drives core_rst_n and apb_rst_n directly. No chain ends on
 the first stage of a synchronizer. The clock gates take scan_en on their SE
-pins, so every register shifts.
+pins, so every register shifts. The flops are SDFHx1, which have only an
+inverted output, so a bit may come out of a chain inverted. The chains were
+shifted and flushed on the final database of run r8.
 
-The chain lengths will be reported by the scan stitching step. With about
-9,000 flops (estimate, see the hiz_unit specification, Expected sizes), the
-core chains hold about 1,300 flops each.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops in r8
+   * - 0 to 5
+     - scan_in[n], scan_out[n]
+     - core_clk
+     - 1,349 each
+   * - 6
+     - scan_in[6], scan_out[6]
+     - core_clk
+     - 1,350
+   * - 7
+     - scan_in[7], scan_out[7]
+     - apb_clk
+     - 80
 
 Power
 -----
@@ -162,28 +284,62 @@ Each copy takes about 52 to 72 mW at 1 GHz (estimate), 32 mW of it in the
 macros, which is 74 to 103 mA at 0.7 V. Eight copies take about 0.4 to
 0.6 W.
 
+
 Hand-off views
 --------------
 
-The hand-off views are build outputs of the Makefile, written from the
-routed block. None of them has been built yet.
+``make handoff`` writes the views into ``build/hiz_unit/handoff`` from the
+routed block's final database, and reads each one back in the tool that
+consumes it (the GDS in KLayout, the abstract into a new OpenROAD database,
+the netlist, SPEF, SDC and models in OpenSTA). A view that fails to load
+fails the target.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 30 70
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - the final layout, build/hiz_unit/6_final.gds
-   * - LEF
-     - the abstract: outline, pins and obstructions
-   * - Liberty
-     - the block's timing model at SS and FF, with its port timing and
-       clock insertion delay
-   * - netlist
-     - the final Verilog netlist with the scan chains stitched
-   * - SPEF
-     - the extracted parasitics of the final netlist
-   * - SDC
-     - the constraints of each mode, func and shift
+   * - ``hiz_unit.gds``
+     - the final layout, streamed with the platform's layer map. The eight
+       SRAM macros are references to empty cells (fakeram_256x128,
+       fakeregfile_64x64), because the kit has no layout for them, and the
+       chip's GDS merge must fill them in
+   * - ``hiz_unit.lef``
+     - the abstract: outline, every signal pin with its layer, the supply
+       pins as the M9 straps, and the whole outline obstructed on M1 to M8
+   * - ``hiz_unit_func_ss.lib`` and the other five
+     - timing models for func and shift at SS, TT and FF, written from the
+       extracted database with one corner loaded in each session
+   * - ``hiz_unit.v``
+     - the final netlist with the scan chains stitched, without taps and
+       fillers, for timing and simulation
+   * - ``hiz_unit_physical.v``
+     - the same netlist with every cell and its supply pins, for LVS
+   * - ``hiz_unit_ss.spef``, ``_tt``, ``_ff``
+     - the extracted parasitics of the final netlist. The kit has one set of
+       extraction rules, so the three files hold the same extraction
+   * - ``hiz_unit_func.sdc``, ``hiz_unit_shift.sdc``
+     - the constraints of each mode as sign-off reads them, with
+       propagated clocks and the port delays counted from a register at the
+       mean clock arrival, headed by the insertion delays above
+
+On r8's final database every read-back passes. OpenSTA on the hand-off
+netlist, SPEF and func SDC gives a worst setup slack of -17.3 ps at SS and
+a worst hold slack of -36.2 ps at FF, the figures of r8's sign-off run. Not
+yet tried are a chip placement with the abstract, a flat timing run of the
+block inside a chip against its models, and a GDS merge with real macro
+layouts.
+
+The views leave out or estimate the following.
+
+- The SRAM macros have a typical view only. Their timing is the same at
+  every corner, derated by 10% in the SDC, so every path through a macro is
+  an estimate at SS and FF.
+- The macros' power is an abstract figure (6 mW for each fakeram_256x128
+  and 2 mW for each fakeregfile_64x64 at 1 GHz), not a model.
+- The Liberty models cover the paths from and to the ports only, with no
+  power or leakage figures. They are written from run r8, which is not
+  signed off (see the README).
+- The abstract has no antenna figures, since the kit's technology LEF has no
+  antenna rules.

@@ -1,0 +1,334 @@
+hiz_unit flow
+=============
+
+The hiz_unit is built flat. OpenROAD-flow-scripts synthesizes the RTL on its
+asap7 platform, and every later stage is one of our own OpenROAD scripts in
+``flow/``, which reads the database of the stage before and writes its own
+under ``build/hiz_unit``. The Makefile runs a stage again only when the
+content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Stage
+     - Writes
+     - Work
+   * - synthesis
+     - ``1_synth.v``
+     - ORFS synthesis, hierarchical, LVT, with the tightened don't-use list
+   * - floorplan, pdn
+     - ``2_1_floorplan.odb``, ``2_2_pdn.odb``
+     - scan flops, outline, macros, pins, taps, power grid
+   * - place, scan, repair
+     - ``3_1`` to ``3_3``
+     - global placement, chains stitched by location, repair at SS, legal
+       rows
+   * - cts
+     - ``4_cts.odb``
+     - clock gate copies, clock tree, leaf balancing, setup and hold repair
+   * - grt, drt
+     - ``5_1_grt.odb``, ``5_2_route.odb``
+     - global route with repair, detailed route
+   * - final
+     - ``6_final.*``
+     - fill, extraction, reports, GDS
+   * - handoff
+     - ``handoff/``
+     - the views for chip integration (see the hiz_unit integration notes)
+
+Technology set-up
+-----------------
+
+Every stage starts by sourcing ``flow/setup.tcl``. It takes the kit's files
+and lists as ORFS resolves them for our configuration (the Makefile writes
+them to ``build/hiz_unit/kit.tcl``), and only narrows them. The lists it
+builds are written to ``build/hiz_unit/setup`` on every run, so a run's
+set-up can be read back after the fact. Setup is timed at SS and hold at FF.
+The SRAM macros have one typical view, which is read into both corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 37 45
+
+   * - Item
+     - Value
+     - Chosen because
+   * - don't-use
+     - the kit's list (``*x1p*``, ``*xp*``, ``SDF*``, ``ICG*``), plus
+       ``DFFHQx4_ASAP7_75t_*``, every RVT cell (``*_ASAP7_75t_R``) and every
+       SLVT cell (``*_ASAP7_75t_SL``)
+     - DFFHQx4 has no scan twin. LVT is the working Vt. The RVT clock gate
+       that the clock_gate wrapper instantiates stays, since don't-use
+       binds only new cells
+   * - SLVT cap
+     - SLVT is freed only for setup repair (after placement, after the tree
+       and at global route), and each of those stages stops when SLVT is
+       over 32% of the standard cells
+     - the specification's limit, counted where cells are added
+   * - clock buffers
+     - ``BUFx*`` of the tap cell's Vt that no don't-use pattern bars: twelve
+       cells, ``BUFx2`` to ``BUFx24`` with the ``f`` variants
+     - one Vt for the whole tree, so the tree's corners track each other
+   * - hold buffer
+     - the kit's ``BUFx2_ASAP7_75t_L``
+     - the kit's choice. Hold repair picks its buffers from what don't-use
+       leaves, which is LVT only. All 13,121 hold buffers of r8's final netlist
+       are BUFx2_ASAP7_75t_L
+   * - tie cells
+     - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``, one for each load
+     - the kit's, placed beside their loads
+   * - fillers
+     - the kit's fillers and decaps of the tap cell's Vt in the set-up's
+       list. The final stage places only the plain ``FILLER`` cells of every
+       Vt, after routing
+     - decaps placed after routing can break spacing to the wires
+   * - tap cell
+     - ``TAPCELL_ASAP7_75t_L``
+     - the kit's
+   * - layers
+     - signals M2 to M7, clocks M4 to M7, M8 and M9 for the grid only
+     - the specification's layer rule. M1 carries pin access only
+   * - per-layer RC
+     - the table below
+     - measured on our own routing with the kit's extraction rules
+
+Per-layer RC
+~~~~~~~~~~~~
+
+The table in ``flow/rc_table.txt`` is written by ``flow/rc_table.py`` from a
+routed run, and gives each of M2 to M7 a resistance and a capacitance per um
+of estimated wire. We fit it to what the estimate must reproduce:
+
+#. ``flow/rc_lengths.tcl`` runs the global-route estimate on the final
+   database once for each layer, with 1 kohm/um and 1 fF/um on that layer
+   and next to nothing elsewhere. The SPEF of each run then gives every
+   net's estimated length on that layer. One more run gives the estimate's
+   own via resistance at the kit's values, and one the placement estimate's
+   Steiner length.
+#. ``flow/checks/correlation.tcl`` lists the nets of the 500 worst setup
+   paths at SS on the extracted timing.
+#. ``flow/rc_table.py`` fits, by least squares over those nets, each net's
+   extracted capacitance to its estimated lengths, and its extracted
+   resistance, less the estimate's own vias, to the same lengths. The two
+   ``wire`` rows are fitted the same way to the Steiner length, over the
+   same nets and over every clock net.
+
+For run r8 the commands were::
+
+   BUILD_DIR=build/hiz_unit RC_LENGTHS=build/hiz_unit/rc_lengths openroad -no_init -exit flow/rc_lengths.tcl
+   BUILD_DIR=build/hiz_unit openroad -no_init -exit flow/checks/correlation.tcl
+   python3 flow/rc_table.py build/hiz_unit/6_final.def build/hiz_unit/6_final.spef \
+       build/hiz_unit/rc_lengths build/hiz_unit/reports/correlation_nets.txt r8 > flow/rc_table.txt
+
+The estimate puts a via only where its route changes layer, and none in the
+pin access stacks, so the fit spreads the resistance of the missing vias
+over the wires, and the vias keep the kit's values. A first fit over all
+36,929 signal nets with 2 um or more of estimated wire matched the total
+capacitance and resistance of every class of nets over 10 um within 4%, but
+left the worst paths about 3% optimistic (see below). Their wires run in
+the densest channels, where the longest nets had up to 15% more resistance
+and capacitance than that fit gave them, so the table is fitted over the
+1,332 nets of the worst paths instead. Most of those nets are
+short, so a single net's fit is loose (47% at the median), and the long nets
+set the values.
+
+.. list-table:: Wire RC of run r8 (1,332 nets of the 500 worst paths), against the set-up that r8 used
+   :header-rows: 1
+   :widths: 14 14 14 18 20 20
+
+   * - Layer
+     - R (ohm/um)
+     - C (fF/um)
+     - Estimated (um)
+     - r8 set-up R (ohm/um)
+     - r8 set-up C (fF/um)
+   * - M2
+     - 38.7
+     - 0.160
+     - 3,676
+     - 46.2
+     - 0.196
+   * - M3
+     - 38.7
+     - 0.169
+     - 2,952
+     - 36.3
+     - 0.202
+   * - M4
+     - 21.8
+     - 0.221
+     - 660
+     - 20.3
+     - 0.224
+   * - M5
+     - 20.8
+     - 0.191
+     - 780
+     - 19.3
+     - 0.227
+   * - M6
+     - 8.9
+     - 0.154
+     - 662
+     - 11.9
+     - 0.249
+   * - M7
+     - 11.9
+     - 0.200
+     - 139
+     - 12.5
+     - 0.275
+   * - signal wire
+     - 55.8
+     - 0.219
+     - 6,850 (Steiner)
+     - 32.3
+     - 0.229
+   * - clock wire
+     - 47.3
+     - 0.185
+     - 31,530 (Steiner)
+     - 51.4
+     - 0.145
+
+M1, M8 and M9 carry no estimated signal wire, so they keep what the set-up
+gave them before: the larger of the kit's correlated value and its
+extraction rules. Up to r8 every layer took that larger value, and the wires
+took the kit's own estimate or the mean of the rules, whichever was larger.
+The measured table is lower in capacitance on every layer and for signal
+wires, because the rules' worst case assumes two neighbours at minimum
+spacing along the whole wire. It is higher in resistance on M3 to M5, and much higher for the
+signal wire, which carries the pin access vias and the detour of the route
+over the Steiner tree. A first version of the ``wire`` rows, the extracted
+totals over the total Steiner length, gave 69.1 ohm/um, since short nets
+with their via stacks weigh as much there as long ones, and read the
+placement margin on r8 at -87.9 ps. We accept values below the kit's correlated ones
+because sign-off extracts with the same rules, so the table follows what
+sign-off will see, and the stage floors, not inflated wires, carry the
+margin. The release run's table will replace r8's.
+
+Estimates in the flow
+~~~~~~~~~~~~~~~~~~~~~
+
+Placement, scan, repair and the clock tree work on the placement estimate,
+which puts the ``wire signal`` or ``wire clock`` value on a Steiner tree of
+each net. The clock tree stage estimates its clock wires on M5 instead
+(``set_wire_rc -clock -layer M5``). Global route and its repair work on the
+global-route estimate, which puts each layer's value on the router's guides.
+
+Stage margins and correlation
+-----------------------------
+
+``make signoff`` measures both flow targets with the project's own checks
+(``flow/checks/margins.tcl`` and ``flow/checks/correlation.tcl``). The
+floors and the method are given in the hiz_unit specification, Stage margins
+and Correlation.
+
+.. list-table:: Stage margins of run r8 (flow/checks/margins.tcl)
+   :header-rows: 1
+   :widths: 22 20 18 20 20
+
+   * - After
+     - Estimate
+     - Floor
+     - Setup at SS
+     - Hold at FF
+   * - placement
+     - placement, ideal clocks
+     - 100 ps
+     - +13.3 ps
+     - -1.4 ps
+   * - clock tree
+     - placement, propagated
+     - 60 ps
+     - -18.4 ps
+     - -19.0 ps
+   * - global route
+     - global route
+     - 30 ps
+     - -29.6 ps
+     - -37.1 ps
+
+All three margins are missed on r8, and each stands in the pending list.
+
+The correlation of r8 was measured four times on its final database, each
+time with ``flow/checks/correlation.tcl`` and a different RC set-up. The
+last three tables were fitted to r8 itself, so their figures show how well
+the estimate can follow this block's routing, not how well it predicts a new
+run. The release run will be the first independent measurement. Each row
+gives the endpoints over 5% of the 500, the mean error, the mean signed
+error and the worst error.
+
+.. list-table:: Correlation on run r8 (extracted worst setup slack at SS -17.3 ps)
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - RC set-up
+     - Global-route estimate (judged)
+     - Placement estimate (reported)
+   * - r8's own (kit's values or the rules' worst case)
+     - 61 over, 2.54%, +1.99%, worst +16.37%, WNS -29.3 ps
+     - 310 over, 5.22%, -3.79%, worst +14.67%, WNS -18.2 ps
+   * - fit over all signal nets, against routed length
+     - 238 over, 3.77%, -2.90%, worst -8.55%, WNS -12.6 ps
+     - 330 over, 6.71%, -6.35%, worst -11.69%, WNS -15.6 ps
+   * - fit over all signal nets, against estimated length
+     - 177 over, 3.45%, -3.00%, worst -7.56%, WNS -12.1 ps
+     - 196 over, 4.21%, -3.35%, worst +14.39%, WNS -23.9 ps
+   * - fit over the worst paths' nets, against estimated length
+       (``flow/rc_table.txt``)
+     - 18 over, 2.47%, -1.68%, worst +7.89%, WNS -12.5 ps
+     - 79 over, 2.33%, -0.12%, worst +21.64%, WNS -51.1 ps
+
+The first row is r8's figure under the specification's method. ``make
+signoff`` of r8 ran the earlier form of the check, which judged the
+placement estimate and gave the same 310 endpoints over 5%. With the
+committed table the target is still missed on r8, by 18 endpoints. The
+worst of them are paths into the tile streamer, the APB registers and the
+result register, which the estimate puts up to 7.9% too slow, and the lanes'
+write-word paths, up to 5.5% too fast. The placement estimate, with its
+single signal wire, puts the result register's paths up to 22% too slow and
+reads a worst slack of -51.1 ps against -17.3 ps extracted.
+
+With the committed table the stage margins of r8's own databases read
+differently, as below. The databases are r8's, optimized against r8's
+set-up, so these figures show how the new estimates judge them, and the
+next run from placement will be the real measurement.
+
+.. list-table:: Stage margins of run r8's databases, r8's set-up against the committed table (flow/checks/margins.tcl)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - After
+     - Floor
+     - r8's set-up
+     - committed table
+   * - placement
+     - 100 ps
+     - +13.3 ps
+     - -44.9 ps
+   * - clock tree
+     - 60 ps
+     - -18.4 ps
+     - -39.2 ps
+   * - global route
+     - 30 ps
+     - -29.6 ps
+     - -12.7 ps
+
+The placement estimate now reads the placed block 58 ps worse, since r8's
+set-up had put its wires about 4% too fast on the worst paths, and the
+global-route estimate reads 17 ps better, within 5 ps of the extracted
+-17.3 ps.
+
+Hand-off
+--------
+
+``make handoff`` writes the views for chip integration into
+``build/hiz_unit/handoff`` from the final database, and reads each one back
+in the tool that consumes it. Both are done by ``flow/handoff.tcl`` (one
+OpenROAD session for each view), ``flow/handoff_check.tcl`` and
+``flow/handoff_gds.py``, as ``flow/handoff.mk`` orders them. A view that
+fails to load fails the target. What the views contain is described in the
+hiz_unit integration notes, Hand-off views.
