@@ -13,12 +13,14 @@ set_wire_rc -clock -layer M5
 
 # Clock leaves
 # Gate copies are the LVT ICGx5, whose clock pin loads the tree no more than the RTL's RVT
-# ICGx1 and whose output meets the clock slew limit at SS with 16 registers.
+# ICGx1. A leaf takes at most 12 registers spanning 32 um. With 16 within 40 um the leaves met
+# the 60 ps clock slew limit at SS on the placement estimate but reached 79 ps at global route
+# (run r8c).
 set leaf_gate [$db findMaster ICGx5_ASAP7_75t_L]
 set leaf_buffer [$db findMaster BUFx4f_ASAP7_75t_L]
 foreach clock {core_clk apb_clk} {
     set root_net [[$block findBTerm $clock] getNet]
-    set leaves [make_clock_leaves $root_net 16 40 $leaf_gate $leaf_buffer]
+    set leaves [make_clock_leaves $root_net 12 32 $leaf_gate $leaf_buffer]
     utl::info FLW 27 "$clock: $leaves clock leaves"
 }
 detailed_placement
@@ -50,7 +52,8 @@ utl::info FLW 20 "[llength $macro_clock_pins] macro clock pins taken off the clo
 # loads, which is how the H-tree is made to branch down to its clusters. Buffers may land on
 # the banks and are legalized into the channels next to them, because the tree builder's own
 # obstruction handling pushed whole branches to the banks' north edge, with unbuffered
-# detours of up to 150 um (tree trials of run r8c).
+# detours of up to 150 um (tree trials of run r8c). The SDC sets no fanout limit and OpenSTA
+# cannot remove one, so the limit is lifted to 1000 once the tree is built.
 set_max_fanout 6 [current_design]
 clock_tree_synthesis \
     -clk_nets {core_clk apb_clk} \
