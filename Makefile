@@ -41,7 +41,7 @@ KIT_VARIABLES = PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS WC_NLDM_LIB_FILES B
 # A stage runs again only when the content of its inputs changes. Its key file holds a hash
 # of those inputs and is rewritten only when the hash differs, so dates never matter. Paths
 # are hashed relative to the checkout and the build folder, so that either can move.
-SETUP = flow/setup.tcl flow/checks/sdc.tcl constraints/func.sdc constraints/common.tcl $(BUILD)/kit.tcl
+SETUP = flow/setup.tcl flow/rc_table.txt flow/checks/sdc.tcl constraints/func.sdc constraints/common.tcl $(BUILD)/kit.tcl
 
 define key
 	@mkdir -p $(dir $(1))
