@@ -478,14 +478,14 @@ The gated registers do not stay together in placement. A bit of a stage or
 queue entry sits near the lane and bank that use it, so the 512 registers
 behind one gate cover most of the core, and the tree under a single gate
 left up to 250 ps between its own registers (run r6). The clock tree stage
-therefore splits the registers of each gate into groups of at most 16 that
-span at most 40 um (width plus height), gives every group its own copy of
+therefore splits the registers of each gate into groups of at most 12 that
+span at most 32 um (width plus height), gives every group its own copy of
 the gate at the centre of the group, and buffers the enables out to the
 copies. The copies are the LVT ICGx5 rather than the RVT ICGx1 that the RTL
 instantiates. Both load the clock with 2.4 fF, and the ICGx5 drives a full
-group within the clock slew limit at SS. The 21 gates of the RTL become 777
-copies, and each copy drives its registers directly, with no buffer below
-it.
+group within the clock slew limit at SS. The 21 gates of the RTL become
+1,170 copies, and each copy drives its registers directly, with no buffer
+below it.
 
 Clock plan
 ----------
@@ -498,8 +498,8 @@ delay chains. For core_clk the sequence is:
 #. an H-tree of BUFx12, each driving at most six loads, with the leaf
    drivers as its only sinks;
 #. a cluster buffer (BUFx12) for every six leaf drivers within 40 um;
-#. a leaf driver for every group of at most 16 registers spanning at most
-   40 um: the group's copy of its clock gate, or a leaf buffer (BUFx2 to
+#. a leaf driver for every group of at most 12 registers spanning at most
+   32 um: the group's copy of its clock gate, or a leaf buffer (BUFx2 to
    BUFx4f) for registers that the RTL clocks straight from the pin;
 #. the registers.
 
@@ -521,8 +521,8 @@ apb_clk has the same leaves and one cluster level.
      - Clock pin slew at SS
    * - core_clk
      - 9,446 registers and 12 SRAM pins
-     - 923
-     - 300 ps
+     - 1,323
+     - 310 ps
      - 50 ps
      - 60 ps
    * - apb_clk
@@ -544,37 +544,39 @@ global route (leaf means on late derates, clock pins of registers and SRAMs):
      - After the tree (placement estimate)
      - After global route
    * - core_clk median leaf
-     - 300 ps
-     - 297 ps
-     - 378 ps
+     - 310 ps
+     - 310 ps
+     - 349 ps
    * - core_clk leaf means
      - within 25 ps of the median
-     - 271 to 332 ps
-     - 334 to 474 ps
+     - 286 to 336 ps
+     - 300 to 430 ps
    * - SRAM clock pins
      - level with the registers or ahead
-     - 292 to 324 ps
-     - 359 to 409 ps
+     - 310 to 348 ps
+     - 348 to 372 ps
    * - apb_clk leaf means
      - 95 ps
      - 91 to 93 ps
      - 95 to 97 ps
    * - worst clock pin slew
      - 60 ps
-     - 60.3 ps
-     - 78.9 ps (3 of 931 leaves over 60 ps)
+     - 52 ps
+     - 54 ps
 
 Leaf size
 ~~~~~~~~~
 
 The clock pin slew limit is 60 ps at every register and SRAM clock pin. The
 sign-off clocks check reads it at TT, and we build to it at SS, where slews
-are longest. An SDFHx1 clock pin loads 0.5 fF, so 16 of them come to 8 fF.
-A group that spans 40 um needs about 60 um of wire, which is 14 fF at
-0.23 fF/um, so a leaf driver sees about 22 fF. At SS an ICGx5 drives that
-with about 50 ps of slew, which leaves 10 ps for the routed wire. The 9,446
-core_clk registers then need at least 590 leaves, and the span limit and
-the gate boundaries make it 923 (777 gate copies and 146 leaf buffers).
+are longest. An SDFHx1 clock pin loads 0.5 fF, so 12 of them come to 6 fF.
+A group that spans 32 um needs about 50 um of wire, which is 11 fF at
+0.23 fF/um, so a leaf driver sees about 17 fF. At SS an ICGx5 drives that
+with about 45 ps of slew, which leaves 15 ps for the routed wire. With 16
+registers within 40 um (22 fF) the estimate gave 60 ps and the global route
+79 ps, so the margin is needed. The 9,446 core_clk registers then need at
+least 790 leaves, and the span limit and the gate boundaries make it 1,323
+(1,170 gate copies and 153 leaf buffers).
 
 A leaf buffer is quicker than a gate copy with the same load, so a buffered
 leaf that arrives more than 5 ps before the leaves' median takes the next
@@ -583,30 +585,30 @@ smaller buffer, down to BUFx2, as long as its slew stays under 55 ps.
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-923 leaves in clusters of six give about 154 cluster buffers, and a fanout
-of six needs three H-tree levels above them (6 x 6 x 6 = 216) and a root.
-Every core_clk register is therefore behind the pin buffer, four or five
-BUFx12 and its leaf driver. A BUFx12 with six loads and up to 60 um of wire
-takes 30 to 50 ps at SS and a leaf driver 20 to 50 ps, so we expect about
-300 ps at SS, against 490 ps in run r8 with its delay chains. apb_clk has
-two BUFx12 levels and a leaf buffer, about 95 ps.
+1,323 leaves in clusters of six give about 220 cluster buffers, and a
+fanout of six needs four H-tree levels above them (6 x 6 x 6 = 216 is one
+short) and a root. Every core_clk register is therefore behind the pin
+buffer, at most six BUFx12 and its leaf driver. A BUFx12 with six loads and
+up to 60 um of wire takes 30 to 50 ps at SS and a leaf driver 20 to 50 ps,
+so we expect about 310 ps at SS, against 490 ps in run r8 with its delay
+chains. apb_clk has two BUFx12 levels and a leaf buffer, about 95 ps.
 
 The sign-off clocks check holds every register on a port path within 50 ps
 of its clock's mean arrival at every corner. We aim for all leaf means
 within 25 ps of the median at SS, which leaves the other 25 ps to routing.
 The H-tree's branches are not all equally long, because its buffers are
 legalized into the channels between the banks, so after the tree the leaves
-spread by 61 ps. The spread is a property of the branches, not of the
+spread by 50 ps. The spread is a property of the branches, not of the
 leaves: within one leaf the registers lie within 5 ps of each other.
 
-The global route adds about 80 ps to the median and widens the spread to
-140 ps. 905 of the 923 leaves lie between 333 and 420 ps, and 18 form a
-tail above 420 ps. The M5 estimate is optimistic for the leaf nets, which
-reach their pins on M2 and M3, and the trunks detour around the banks. The
-tail is the lanes' and queue's gated leaves in the bank channels, where the
-routing is most crowded. Both mean that the target and the 60 ps slew are
-not yet met on routed parasitics, and that the tree should be estimated on
-the layers that the router gives it.
+The global route adds about 40 ps to the median and widens the spread to 130
+ps. 1,289 of the 1,323 leaves lie between 310 and 380 ps, 12 lie below and
+22 above, the latest at 430 ps. The M5 estimate is optimistic for the leaf
+nets, which reach their pins on M2 and M3, and the trunks detour around the
+banks. The latest leaves are gated leaves of the lanes and the queue in the
+bank channels, where the routing is most crowded. The slew limit holds at
+global route (54 ps), but the spread does not yet meet its target, and the
+tree should be estimated on the layers that the router gives it.
 
 Trunks
 ~~~~~~
@@ -631,11 +633,11 @@ own BUFx12 it sees under 35 ps of slew. The SRAM inputs need 50 ps of hold
 and the read path (218 ps clock-to-output, about 660 ps to the lanes'
 registers) is the tightest memory path, so an SRAM wants its clock ahead of
 the registers rather than behind them. Fed from the earliest cluster net
-near its pin, each SRAM is clocked within 25 ps of the registers' median,
-between 292 and 324 ps at SS (run r8c). Feeding it from a higher level put
-it 150 ps ahead, and the long feed wires slowed whole branches by up to
-40 ps, so we keep the SRAMs level with the registers and let hold repair
-cover their inputs.
+near its pin, each SRAM is clocked within 40 ps of the registers' median,
+between 310 and 348 ps at SS after the tree and between 348 and 372 ps at
+global route (run r8c). Feeding it from a higher level put it 150 ps ahead,
+and the long feed wires slowed whole branches by up to 40 ps, so we keep
+the SRAMs near the registers and let hold repair cover their inputs.
 
 Scan order
 ~~~~~~~~~~
@@ -645,7 +647,7 @@ its checks see them, and stitched again after the tree. Each chain keeps its
 flops, and they are ordered leaf by leaf: the leaves climb the west half of
 the chain's strip and come back down the east half, and within a leaf each
 flop is followed by the nearest one left. A shift path then runs between
-registers of one leaf driver except at the about 160 leaf changes of each
+registers of one leaf driver except at the 170 to 260 leaf changes of each
 core_clk chain.
 
 Floorplan

@@ -51,7 +51,7 @@ file is missing, or any step fails.
 | 5 | core_clk | 1349 flops, 1349 inversions, PASS | 1352 flops, 1352 inversions, PASS | 1349 flops, 1349 inversions, PASS |
 | 6 | core_clk | 1350 flops, 1350 inversions, PASS | 1354 flops, 1354 inversions, PASS | 1350 flops, 1350 inversions, PASS |
 | 7 | apb_clk | 80 flops, 80 inversions, PASS | 80 flops, 80 inversions, PASS | 80 flops, 80 inversions, PASS |
-| Run time | | 180 s | 198 s | 181 s |
+| Run time | | 180 s | 198 s | 169 s |
 
 Every inversion comes from a flop. No inverter sits on a scan path, and the placed database has
 only the port buffers and the scan_out gate there. In run r5 the hold repair put 938 to 1591
