@@ -51,7 +51,7 @@ Trial                                                    Leaf means at SS     Wo
                                                                               of a tree buffer
 =======================================================  ===================  ==================
 24 registers a leaf, clusters of 10, tree's own          229 to 438 ps        not read
-obstruction handling, long wires buffered after the tree
+obstruction handling, long wires buffered afterwards
 16 registers within 40 um, clusters of 6, 60 um          289 to 408 ps        272 ps
 fanout limit 6 added                                     267 to 380 ps        213 ps
 obstruction handling off, BUFx16f at the pin             272 to 335 ps        125 ps
@@ -169,22 +169,22 @@ routes are free of overflow::
    after repair: slow max slack -84.82 tns -6588.13
    after repair: fast min slack -34.12 tns -1147.12
 
-===========================================  ====================  ====================
-Global route estimate                        r8                    r8c
-===========================================  ====================  ====================
-after the first route, setup at SS           -91.6 ps              -59.2 ps
-after the first route, hold at FF            -32.8 ps              -31.8 ps
-before timing repair, setup / hold           -83.9 / -42.0 ps      -50.2 / -19.8 ps
-endpoints under the hold margin              1,883                 415
-hold buffers inserted                        1,372                 449
-wire after the repair and second route       602,121 um            556,286 um
-after repair, setup at SS                    -29.6 ps (TNS -373)   -84.8 ps (TNS -6,588)
-after repair, hold at FF                     -37.1 ps (TNS -1,963) -34.1 ps (TNS -1,147)
-core_clk setup skew at SS                    363.9 ps              141.1 ps
-core_clk hold skew at FF                     -152.1 ps             -117.1 ps
-cells with taps                              69,937                53,462
-stage time                                   23 minutes            14 minutes
-===========================================  ====================  ====================
+===========================================  ======================  ======================
+Global route estimate                        r8                      r8c
+===========================================  ======================  ======================
+after the first route, setup at SS           -91.6 ps                -59.2 ps
+after the first route, hold at FF            -32.8 ps                -31.8 ps
+before timing repair, setup / hold           -83.9 / -42.0 ps        -50.2 / -19.8 ps
+endpoints under the hold margin              1,883                   415
+hold buffers inserted                        1,372                   449
+wire after the repair and second route       602,121 um              556,286 um
+after repair, setup at SS                    -29.6 ps (TNS -373)     -84.8 ps (TNS -6,588)
+after repair, hold at FF                     -37.1 ps (TNS -1,963)   -34.1 ps (TNS -1,147)
+core_clk setup skew at SS                    363.9 ps                141.1 ps
+core_clk hold skew at FF                     -152.1 ps               -117.1 ps
+cells with taps                              69,937                  53,462
+stage time                                   23 minutes              14 minutes
+===========================================  ======================  ======================
 
 Read again on the global route's parasitics (a session on ``5_1_grt.odb``, log
 ``logs/grt_clock_leaves.log`` in the build folder), the core_clk leaf means lie from 300.0 to
