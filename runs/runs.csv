@@ -14,4 +14,4 @@ b1,back-end RTL (flat lane select; reset port copies by group),placed 3_3_repair
 b2,back-end RTL (word_select modules; one hit copy for each bank),placed 3_3_repair,-0.4,-0.4,-2.8,,,6470,52,,40203,1,not run
 b3,back-end RTL (one hit copy for each lane),placed 3_3_repair,10.0,0.0,-2.6,,,6568,53,,40632,0,not run
 b4,back-end RTL (one hit copy for each pair of lanes),placed 3_3_repair,-2.2,-6.5,-2.8,,,6561,53,,40638,1,not run
-r8c,fourth RTL (r8 placed database; clock tree from leaf drivers; no balancing chains),global route 5_1_grt (detailed route not run),-33.5,-235.0,-28.8,0,,7414.7,56,41703,53747,252,not run
+r8c,fourth RTL (r8 placed database; clock tree from leaf drivers; no balancing chains),global route 5_1_grt (detailed route not run),-84.8,-6588.1,-34.1,0,,7515.8,57,41703,53462,201,not run
