@@ -6,9 +6,11 @@ it and were given only the requirements and the plan. They worked concrete
 cases through it and reported only faults that they could show with a
 failing case. Rows R1 to R8 came from that review. Row C1 came from a second
 reading of the plan. Row F1 is the review of a later change to the range
-stages, the forwarding path and the queue's test result. Every fix is now part of the hiz_unit specification and
-the hiz_unit interface, and any later change to the architecture is reviewed
-the same way.
+stages, the forwarding path and the queue's test result, and row B1 that of a
+change to the back end: the lanes' old-word select, the bank read path, the
+streamer's drain address, the result buffer and the reload event. Every fix
+is now part of the hiz_unit specification and the hiz_unit interface, and
+any later change to the architecture is reviewed the same way.
 
 The tests are testbench runs, named by their plusargs, the Murphi models
 tile_link and summary_pipeline run by make model, and flow runs, named as in
@@ -152,3 +154,34 @@ the run table.
        entry, and a tie won by neither value.
      - the 12 testbench runs (throughput 100%, latency 9), make model (all
        three checks pass), make xprop
+   * - B1
+     - The change of commits 75f1cbd to 094a493 was read line by line against
+       the hiz_unit specification (Back-end schedule, Memories, Bank
+       ownership between tiles, Memory paths, Port budgets, Clock gating) and
+       the hiz_unit interface (result port, tile link, registers and event
+       counters). Cases worked through: a tested quad that reads in the cycle
+       before the write of the same quad index, with that index written or
+       not since the open and with the earlier quad passing no sample; a
+       word that reads as clear in the lanes and in a drain; a drain stalled
+       by tile_out_ready at each beat, its last pair at address 255 and a
+       tile open applied at its last beat; a result into an empty, a full and
+       a draining buffer under any res_out_ready pattern; a reload's last
+       beat with a counter clear or a core reset in the next cycle; the hit
+       copies before the first read and after a scan load. No failing case
+       was found. The Units table did not list word_select or the clear
+       select in depth_lanes.
+     - none (a documentation fault)
+     - The RTL stays as it is. The hit copies have no reset and can differ
+       before the first read, but every use of the bank word follows a read
+       that loads them all from one bit, and the bypass copies are loaded in
+       every cycle. No new register sits behind a clock gate. The Units
+       table and Bank ownership between tiles now describe the select. A
+       SymbiYosys proof (abc pdr) showed the new result_output equal at every
+       port to that of commit 11353da, with 4 and with 5 slots, for any
+       res_out_ready and any results that keep to the credits. Yosys synth
+       of depth_lanes alone keeps all 16 lane_bypass and 8 bank_found flops.
+     - the 12 testbench runs on commit 441b231 (throughput 100%, latency 9):
+       test=forward for the bypass, test=functions and test=tiles for clear
+       words in the lanes and in drains, test=bursts and test=random for
+       res_out_ready patterns, and the closing register check of each run
+       for RELOADED

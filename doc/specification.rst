@@ -73,7 +73,13 @@ Units
      - six-entry queue between front end and back end, with the credit
        counter behind quad_in_ready
    * - depth_lanes
-     - LANES per-sample compares, the write bypass and the write word
+     - LANES per-sample compares, the write bypass and the write word, the
+       read's hit registers, and the select of the clear depth for a bank
+       word that was not written since the open, which the streamer also
+       reads through
+   * - word_select
+     - one lane's old-word select in one AND-OR level, from the pending write
+       word, the bank word and the clear depth
    * - depth_banks
      - four sram_256x128 wrappers, the bank valid vector and clear depth, and
        the port select between lanes and streamer
@@ -83,7 +89,8 @@ Units
    * - tile_streamer
      - tile open and close, store and reload on the north link, lazy clear
    * - result_output
-     - east port register
+     - east port register and the result buffer behind it, with the result
+       credits
    * - apb_registers
      - APB slave, FUNC, CLEAR_DEPTH, STATUS, counters and the crossing
        handshake
@@ -418,7 +425,9 @@ for beats 543 and 544. With tile_out_ready high, a tested quad of B therefore
 waits up to about 590 cycles after the close. The streamer's bank reads share
 the banks' pins with the lanes through the port select in depth_banks, and
 they never meet, because the lanes of the new tile do not touch the banks
-during the drain.
+during the drain. The read data reaches the streamer through the lanes'
+old-word select, which puts the clear depth in place of an unwritten word,
+so the lanes and the streamer see a bank word in the same way.
 
 On a resume the reload request leaves on tile_out after any store packet
 ahead of it. The 32 summary beats go into the reloading pair while
@@ -1107,20 +1116,24 @@ keeps the rest of the period less the uncertainty.
 
 Every core port meets a register with no logic in between, except for the
 normalization if it moves to the west input. Two inputs also drive control
-logic, so each is kept off wide fanout. res_out_ready enables only the read side of the result buffer,
-that is the port register, the read pointer and the count. Every result is
-written into the buffer, including one that goes straight to the port
-register and is popped in the same cycle, so none of the buffer's 75 write
-enables waits for res_out_ready. The result credits keep the entry at the
-write pointer free. tile_in_valid counts a finished reload through a
-register in the streamer, next to the north pins, instead of crossing the
-core to the counters by the APB pins in the same cycle. An output path also carries
-the clock insertion delay of its register. With an insertion delay of about
-200 ps (estimate, to be measured after CTS) and 55 ps clock-to-output, the
-north link keeps 420 - 200 - 55 = 165 ps for its wire, so its registers must
-sit in the strip right under the pins. On inputs the same delay works against
-hold, since the input budget has a minimum of 0 ns, so the 539 west inputs
-and the 258 tile_in inputs need hold buffering.
+logic, so each is kept off wide fanout. res_out_ready enables only the read
+side of the result buffer, that is the port register, the read pointer and
+the count. Every result is written into the buffer, including one that goes
+straight to the port register and is popped in the same cycle, so none of
+the buffer's write enables (75 with LANES = 16) waits for res_out_ready. The
+result credits keep the entry at the write pointer free. tile_in_valid
+counts a finished reload through a register in the streamer, next to the
+north pins, instead of crossing the core to the counters by the APB pins in
+the same cycle. Like every other counter, RELOADED is written at the second
+edge after its event, here the take of the last reload beat.
+
+An output path also carries the clock insertion delay of its register.
+With an insertion delay of about 200 ps (estimate, to be measured after CTS)
+and 55 ps clock-to-output, the north link keeps 420 - 200 - 55 = 165 ps for
+its wire, so its registers must sit in the strip right under the pins. On
+inputs the same delay works against hold, since the input budget has a
+minimum of 0 ns, so the 539 west inputs and the 258 tile_in inputs need hold
+buffering.
 
 Stage margins
 ~~~~~~~~~~~~~
