@@ -178,8 +178,11 @@ the run table.
        table and Bank ownership between tiles now describe the select. A
        SymbiYosys proof (abc pdr) showed the new result_output equal at every
        port to that of commit 11353da, with 4 and with 5 slots, for any
-       res_out_ready and any results that keep to the credits. Yosys synth
-       of depth_lanes alone keeps all 16 lane_bypass and 8 bank_found flops.
+       res_out_ready and any results that keep to the credits. The same
+       proof of tile_streamer against its old version with the reload event
+       registered did not finish in 25 minutes, so the drain address and the
+       reload event rest on the reading and the bench. Yosys synth of
+       depth_lanes alone keeps all 16 lane_bypass and 8 bank_found flops.
      - the 12 testbench runs on commit 441b231 (throughput 100%, latency 9):
        test=forward for the bypass, test=functions and test=tiles for clear
        words in the lanes and in drains, test=bursts and test=random for
