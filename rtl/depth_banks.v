@@ -30,7 +30,7 @@ module depth_banks (
     output [511:0] bank_word,
     output         bank_take,
     output         bank_hit,
-    output [29:0]  bank_clear
+    output [119:0] bank_clear
 );
 
 // Lane side
@@ -102,18 +102,28 @@ end
 // Clear depth
 // The next tile's clear depth waits in the pending register while the
 // streamer still reads the previous tile with the current one.
-reg [29:0] pending_depth;
-reg [29:0] clear_depth;
+reg  [29:0]  pending_depth;
+wire [29:0]  next_clear = open_fire ? open_depth : pending_depth;
+reg  [119:0] clear_depth;
+genvar       bank;
 
 always @(posedge clk) begin
     if (open_fire)
         pending_depth <= open_depth;
 end
 
-always @(posedge clk) begin
-    if (bank_apply)
-        clear_depth <= open_fire ? open_depth : pending_depth;
-end
+// Every bank has its own copy of the clear depth, placed beside the selects
+// of its four lanes, and keep stops synthesis from merging them. A single
+// register for all sixteen lanes missed the placement margin.
+generate
+    for (bank = 0; bank < 4; bank = bank + 1) begin : gen_clear
+        (* keep *)
+        always @(posedge clk) begin
+            if (bank_apply)
+                clear_depth[30 * bank +: 30] <= next_clear;
+        end
+    end
+endgenerate
 
 // Read data
 // The issue rule keeps a lane read out of every cycle in which a lane write

@@ -31,7 +31,7 @@ module depth_lanes #(
     input      [511:0] bank_word,
     input              bank_take,
     input              bank_hit,
-    input      [29:0]  bank_clear,
+    input      [119:0] bank_clear,
     output     [511:0] bank_data,
 
     output             result_valid,
@@ -179,7 +179,7 @@ generate
                 .take_clear  (~lane_bypass[lane] & ~bank_found[lane / 2]),
                 .write_word  (write_data[32 * lane +: 32]),
                 .bank_word   (bank_word[32 * lane +: 32]),
-                .clear_depth (bank_clear),
+                .clear_depth (bank_clear[30 * (lane / 4) +: 30]),
                 .old_word    (old_word[32 * lane +: 32])
             );
         end
@@ -240,7 +240,7 @@ generate
 
         always @(*) begin
             for (j = 0; j < 4; j = j + 1)
-                bank_view[128 * j +: 128] = bank_found[j] ? bank_word[128 * j +: 128] : {4{2'b00, bank_clear}};
+                bank_view[128 * j +: 128] = bank_found[j] ? bank_word[128 * j +: 128] : {4{2'b00, bank_clear[30 * j +: 30]}};
         end
 
         assign bank_data = bank_view;

@@ -383,7 +383,7 @@ wire [511:0] lane_write_data;
 wire [511:0] bank_word;
 wire         bank_take;
 wire         bank_hit;
-wire [29:0]  bank_clear;
+wire [119:0] bank_clear;
 wire [511:0] bank_data;
 wire         result_valid;
 wire [15:0]  result_mask;
