@@ -56,8 +56,16 @@ localparam RESULT_SLOTS = (LANES == 16) ? 4 : 5;
 assign scan_out = 8'd0;
 
 // Resets
-wire core_rst_sync_n;
-wire apb_rst_sync_n;
+// The reset gates of quad_in_ready, res_out_valid, tile_out_valid and
+// tile_in_ready take port_rst_n[0] to [3], each from a synchronizer of its
+// own, so that no gate waits at the end of the buffer tree that carries
+// core_rst_sync_n to every register. A port synchronizer may release one
+// cycle apart from u_core_reset, which no port can show, since the register
+// behind each gate is held low by core_rst_sync_n until after the release.
+wire       core_rst_sync_n;
+wire [3:0] port_rst_n;
+wire       apb_rst_sync_n;
+genvar     gate;
 
 reset_sync u_core_reset (
     .clk       (core_clk),
@@ -65,6 +73,17 @@ reset_sync u_core_reset (
     .test_mode (test_mode),
     .rst_n_out (core_rst_sync_n)
 );
+
+generate
+    for (gate = 0; gate < 4; gate = gate + 1) begin : gen_port_reset
+        reset_sync u_reset (
+            .clk       (core_clk),
+            .rst_n_in  (core_rst_n),
+            .test_mode (test_mode),
+            .rst_n_out (port_rst_n[gate])
+        );
+    end
+endgenerate
 
 reset_sync u_apb_reset (
     .clk       (apb_clk),
@@ -138,6 +157,7 @@ quad_input #(
 ) u_quad_input (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
+    .gate_rst_n       (port_rst_n[0]),
     .scan_en          (scan_en),
     .quad_in_valid    (quad_in_valid),
     .quad_in_ready    (quad_in_ready),
@@ -463,6 +483,8 @@ depth_banks u_depth_banks (
 tile_streamer u_tile_streamer (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
+    .out_gate_rst_n   (port_rst_n[2]),
+    .in_gate_rst_n    (port_rst_n[3]),
     .scan_en          (scan_en),
     .tile_out_valid   (tile_out_valid),
     .tile_out_ready   (tile_out_ready),
@@ -524,6 +546,7 @@ result_output #(
 ) u_result_output (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
+    .gate_rst_n     (port_rst_n[1]),
     .result_issue   (result_issue),
     .result_space   (result_space),
     .result_valid   (result_valid),

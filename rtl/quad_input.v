@@ -8,6 +8,7 @@ module quad_input #(
 ) (
     input              clk,
     input              rst_n,
+    input              gate_rst_n,
     input              scan_en,
 
     input              quad_in_valid,
@@ -141,7 +142,7 @@ always @(posedge clk) begin
     end
 end
 
-assign quad_in_ready = ready_q & rst_n;
+assign quad_in_ready = ready_q & gate_rst_n;
 
 // Normalization
 // Stage 1 has no other work, so the range checks are done here and stage 2

@@ -6,6 +6,7 @@ module result_output #(
 ) (
     input         clk,
     input         rst_n,
+    input         gate_rst_n,
 
     input         result_issue,
     output        result_space,
@@ -109,7 +110,7 @@ always @(posedge clk) begin
     end
 end
 
-assign res_out_valid = out_valid & rst_n;
+assign res_out_valid = out_valid & gate_rst_n;
 assign res_out_mask = out_mask;
 assign res_out_x = out_x;
 assign res_out_y = out_y;

@@ -8,6 +8,8 @@
 module tile_streamer (
     input          clk,
     input          rst_n,
+    input          out_gate_rst_n,
+    input          in_gate_rst_n,
     input          scan_en,
 
     output         tile_out_valid,
@@ -309,7 +311,7 @@ always @(posedge clk) begin
     end
 end
 
-assign tile_in_ready = in_ready & rst_n;
+assign tile_in_ready = in_ready & in_gate_rst_n;
 
 // Bank reads and writes
 // A drain moves depth_address on as its low beat leaves, so that the read of
@@ -512,7 +514,7 @@ always @(posedge skid_clk) begin
     skid_data <= up_data;
 end
 
-assign tile_out_valid = out_valid & rst_n;
+assign tile_out_valid = out_valid & out_gate_rst_n;
 assign tile_out_last = out_last;
 assign tile_out_data = out_data;
 

@@ -70,9 +70,9 @@ reason = "read data and error, held while the acknowledge is up and taken by the
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage", "gen_port_reset[0].u_reset.first_stage", "gen_port_reset[0].u_reset.second_stage", "gen_port_reset[1].u_reset.first_stage", "gen_port_reset[1].u_reset.second_stage", "gen_port_reset[2].u_reset.first_stage", "gen_port_reset[2].u_reset.second_stage", "gen_port_reset[3].u_reset.first_stage", "gen_port_reset[3].u_reset.second_stage"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released by two core_clk stages"
+reason = "core reset, asserted asynchronously and released by two core_clk stages, in the registers' synchronizer and in one for each gated ready and valid output"
 
 [[crossing]]
 scheme = "reset"

@@ -56,8 +56,9 @@ file is missing, or any step fails.
 Every inversion comes from a flop. No inverter sits on a scan path, and the placed database has
 only the port buffers and the scan_out gate there. In run r5 the hold repair put 938 to 1591
 buffers on each core_clk chain, about one per flop. The three synchronizers of the register
-block are chained first stage then second stage, so no chain ends on a first stage. The four
-reset synchronizer flops have no scan twin and are on no chain. Most of the run time is the
+block are chained first stage then second stage, so no chain ends on a first stage. The twelve
+reset synchronizer flops (the core's five synchronizers and the APB's one) have no scan twin and
+are on no chain. Most of the run time is the
 Icarus simulation, about 1,400 edges of 42,465 cells placed or 62,714 routed.
 
 Not covered: timing of the shift paths (a zero-delay simulation, so hold is left to timing
@@ -141,6 +142,6 @@ The empty buffer keeps them out of every compared flop.
 | r8 6_final, seed 7 | 9,510 of 9,524 | 0, 0 | all six | 282 s, reusing the flush |
 | r8 6_final.v with the D of `u_apb_registers/passed[0]` on its own QN, seed 1 | 9,510 of 9,524 | 1, 1 (that flop), CAPTURE FAIL, exit 1 | all six | 622 s |
 
-Not covered: timing of the capture paths (zero delay), the four reset synchronizer flops, which
+Not covered: timing of the capture paths (zero delay), the twelve reset synchronizer flops, which
 are on no chain and are bypassed by test_mode, and any functional state that the random load
 does not reach.
