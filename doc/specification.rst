@@ -489,10 +489,21 @@ Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. The synchronizers are the only flops with an
 asynchronous reset, because no ASAP7 scan flop has a reset pin. Every other
 control flop has a synchronous reset, and the datapath registers have none.
-Every ready and valid output is gated by its domain's synchronizer output, so
-it falls as soon as the reset asserts, not at the next edge. In test_mode the
-synchronizers are bypassed and the tester drives both resets directly. What
-each reset does at the ports is given in the hiz_unit interface, Resets.
+Every ready and valid output is gated by its domain's synchronizer, so it
+falls as soon as the reset asserts, not at the next edge. In the core domain
+the gates of quad_in_ready, res_out_valid, tile_out_valid and tile_in_ready
+each have a synchronizer of their own, with its own test_mode bypass. The
+registers' synchronizer resets every core register through a buffer tree,
+and a port gate at the end of that tree left tile_out_valid at +52.4 ps
+after placement at commit f5d3f12 (make place, 3_3_repair.odb). A port
+synchronizer can release one cycle apart from the registers' one when the
+reset's release meets a clock edge. The ports cannot show it, because the
+register behind each gate is held low by the registers' reset until after
+its release, so its output stays low in that cycle either way. Copies of
+the second stage alone would not do, since a first stage must feed only its
+own second stage for the crossing check. In test_mode the synchronizers are
+bypassed and the tester drives both resets directly. What each reset does at
+the ports is given in the hiz_unit interface, Resets.
 
 The minimum length covers the synchronizer and a handshake in flight. The
 synchronizer needs 2 cycles of its clock, and a request already launched
@@ -1054,6 +1065,15 @@ lane's select is a module of its own (``word_select``), because ABC, which
 does not know that the bank word arrives late, put it five gates deep when
 the select was flat (run b1).
 
+The clear depth is the gate's third input. The banks keep a copy of it for
+each bank (``clear_depth[0]`` to ``[119]``, 30 bits a bank), loaded with the
+same enable and data, and each copy drives only the selects of its bank's
+four lanes. A single register for all sixteen lanes reached the selects
+through two levels of buffers, 377 ps after the edge, and left the write
+word at +47.6 ps after placement at commit f5d3f12 (make place,
+3_3_repair.odb). With the copies the selects see the clear depth 261 ps
+after the edge (make place at commit 36b8fc8).
+
 The streamer reads the banks through the same gate. It owns the banks only
 after the close has left the write stage, and no tested quad issues after
 the close, so the bypass bits are clear whenever it reads.
@@ -1118,9 +1138,11 @@ core to the counters by the APB pins in the same cycle. An output path also carr
 the clock insertion delay of its register. With an insertion delay of about
 200 ps (estimate, to be measured after CTS) and 55 ps clock-to-output, the
 north link keeps 420 - 200 - 55 = 165 ps for its wire, so its registers must
-sit in the strip right under the pins. On inputs the same delay works against
-hold, since the input budget has a minimum of 0 ns, so the 539 west inputs
-and the 258 tile_in inputs need hold buffering.
+sit in the strip right under the pins. The reset gate of a ready or valid
+output has the same budget, from its own synchronizer and, in test_mode,
+from the core_rst_n pin in the middle of the south edge. On inputs the same
+delay works against hold, since the input budget has a minimum of 0 ns, so
+the 539 west inputs and the 258 tile_in inputs need hold buffering.
 
 Stage margins
 ~~~~~~~~~~~~~
@@ -1137,6 +1159,13 @@ since changed in those three places (see Range tree, Summary loop and
 Credit loop and queue depth). After placement at commit ff9e396 (make place,
 3_3_repair.odb) the worst front-end path has 120.2 ps. No run since r8 has
 measured the margins after CTS and global route.
+
+After placement at commit 36b8fc8 (make place, 3_3_repair.odb) the worst
+path has +9.9 ps, from bank2's read word through a lane's compare to
+write_data, and the worst from a read hit copy (``bank_found``) has
++26.3 ps. These lane paths move by tens of picoseconds between placements
+of the same lane netlist, so one placement does not settle them. The reset gates of the ready and valid outputs have +97.5 ps or
+more in the same run, on the test_mode bypass from core_rst_n.
 
 Correlation
 ~~~~~~~~~~~
