@@ -6,9 +6,10 @@ it and were given only the requirements and the plan. They worked concrete
 cases through it and reported only faults that they could show with a
 failing case. Rows R1 to R8 came from that review. Row C1 came from a second
 reading of the plan. Row F1 is the review of a later change to the range
-stages, the forwarding path and the queue's test result. Every fix is now part of the hiz_unit specification and
-the hiz_unit interface, and any later change to the architecture is reviewed
-the same way.
+stages, the forwarding path and the queue's test result, and row F2 that of
+the bank clear depth copies and the port reset synchronizers. Every fix is now
+part of the hiz_unit specification and the hiz_unit interface, and any later
+change to the architecture is reviewed the same way.
 
 The tests are testbench runs, named by their plusargs, the Murphi models
 tile_link and summary_pipeline run by make model, and flow runs, named as in
@@ -154,3 +155,36 @@ the run table.
        entry, and a tie won by neither value.
      - the 12 testbench runs (throughput 100%, latency 9), make model (all
        three checks pass), make xprop
+   * - F2
+     - The change of commits 17aabf7 to db1f5a0 was read against the hiz_unit
+       interface (Resets) and the hiz_unit specification (Clocks, resets and
+       modes, Memory paths, Port budgets). It gives each depth bank its own
+       copy of the clear depth, and each gated ready and valid output its own
+       core reset synchronizer. Cases worked through: each port synchronizer
+       releasing one cycle before and one cycle after u_core_reset with a quad
+       and a tile_in beat offered in every cycle, core_rst_n asserted while
+       quad_in_ready is high, test_mode, and a tile open followed by a tested
+       quad or by a drain. A port that releases early still shows its
+       register, which the registers' reset holds low. A port that releases
+       late rises on the same edge as its register, the first edge at which
+       ready_q can be high, so quad_in_ready never hides a quad that
+       quad_input takes. In test_mode all five synchronizers pass core_rst_n
+       straight through. The four clear depth copies have the same enable
+       and data and no reset, and no lane or streamer read uses them before
+       the bank_apply that loads all four after a tile open, because the
+       lanes wait for BANK_LANES and the streamer reads only after a close.
+       A generic yosys synthesis of depth_banks keeps all 120 flops. No
+       failing case was found.
+     - none
+     - The RTL stays as it is. A late release of quad_in_ready is safe with
+       no cycle to spare, because quad_input takes a quad on ready_q and not
+       on the gated port. The port synchronizer must therefore keep two
+       stages, and ready_q must keep its reset to 0.
+     - signoff run with design and bench (the 12 testbench runs pass,
+       throughput 100%, latency 9), make xprop (passes). These runs release
+       all five synchronizers on one edge, so the skewed release has no
+       committed test. It was checked in a copy of the xprop testbench that
+       held one first stage low for one more cycle, in all eight cases, with
+       no cycle in which a port and its internal transfer differed in 200
+       cycles. The crossings check was not run, because it needs a routed
+       database (6_final.odb) and none was built.
