@@ -153,21 +153,21 @@ No try wrote ``5_3_eco.odb``, so the final stage was not run from it and the sig
 slack and electrical checks were not run on an ECO database. The build still holds r8's
 ``6_final`` files. What the tries show:
 
-=====================================  ===================  ==================================
-Figure                                 r8 (extracted)       try 3 after repair (estimate)
-=====================================  ===================  ==================================
-setup at SS                            -17.32 ps (8 ends)   +11.87 ps
-hold at SS                             -29.80 ps (42 ends)  +6.43 ps
-hold at FF                             -36.24 ps (344 ends) -36.24 ps (macro inputs only)
-hold TNS at FF                         -2,512.75 ps         -1,137.87 ps
-slew over 320 ps at SS                 9 pins               3 slew repairs
-new or resized cells                                        867
-nets routed again                                           1,670
-detailed route                                              DRT-0206 on 2 nets
-=====================================  ===================  ==================================
+=====================================  =====================  ==================================
+Figure                                 r8 (extracted)         try 3 after repair (estimate)
+=====================================  =====================  ==================================
+setup at SS                            -17.32 ps (8 ends)     +11.87 ps
+hold at SS                             -29.80 ps (42 ends)    +6.43 ps
+hold at FF                             -36.24 ps (344 ends)   -36.24 ps (macro inputs only)
+hold TNS at FF                         -2,512.75 ps           -1,137.87 ps
+slew over 320 ps at SS                 9 pins                 3 slew repairs
+new or resized cells                                          867
+nets routed again                                             1,670
+detailed route                                                DRT-0206 on 2 nets
+=====================================  =====================  ==================================
 
-The r8 column is the flow's own extraction of r8's routed database, which gives the same worst
-slacks as the sign-off command. The estimate column comes before routing and leaves the new
+The r8 column is the flow's own extraction of r8's routed     database, which gives the same worst
+slacks as the sign-off command. The estimate column comes     before routing and leaves the new
 nets without parasitics. Hold at TT, which sign-off also checks, is not seen by the flow.
 
 Still open
