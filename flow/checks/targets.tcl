@@ -29,14 +29,14 @@ target [expr {abs([$core dx] - 2 * [$core dy]) <= 1000}] [format "core %.2f x %.
 
 # Macros: orientation, region and edge
 set expected {
-    u_depth_banks/u_bank0/u_macro            MY  70  190
-    u_depth_banks/u_bank1/u_macro            R0  70  190
-    u_depth_banks/u_bank2/u_macro            MY  70  190
-    u_depth_banks/u_bank3/u_macro            R0  70  190
-    u_summary_store/u_summary_range0/u_macro R0  40  70
-    u_summary_store/u_summary_range1/u_macro R0  40  70
-    u_summary_store/u_summary_mask0/u_macro  MY  40  70
-    u_summary_store/u_summary_mask1/u_macro  MY  40  70
+    u_depth_banks/u_bank0/u_macro            MY  87  211
+    u_depth_banks/u_bank1/u_macro            R0  87  211
+    u_depth_banks/u_bank2/u_macro            MY  87  211
+    u_depth_banks/u_bank3/u_macro            R0  87  211
+    u_summary_store/u_summary_range0/u_macro R0  49  87
+    u_summary_store/u_summary_range1/u_macro R0  49  87
+    u_summary_store/u_summary_mask0/u_macro  MY  49  87
+    u_summary_store/u_summary_mask1/u_macro  MY  49  87
 }
 set macros {}
 foreach {name orientation west east} $expected {
