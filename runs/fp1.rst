@@ -56,6 +56,28 @@ fp1 floorplan, new grid (fp1)          15.0 mV       16.0 mV
 The kit's DRC deck, run with KLayout on a GDS of the grid and macros alone, found only the
 via rules V4.M5.AUX.2 to V7.M8.AUX.2, which stock blocks break too.
 
+On the routed database, ``signoff run signoff/hiz_unit.toml --only ir,grid,drc`` (commit
+1729979) gave::
+
+   PASS  grid         7 of 7 items passed, 205 s
+   pass drop/VDD: 2.1884 % (at most 3), 15.3 mV at clkbuf_leaf_3_core_clk_regs (48.222, 52.65)
+   pass drop/VSS: 2.516 % (at most 3), 17.6 mV at clkbuf_leaf_3_core_clk_regs (48.222, 52.92)
+   pass deck: ran 258 rules
+   note: 88696 markers lie in 18 rules that stock blocks break too, and are not judged
+
+Both checks failed only on their pending rows (hiz_unit:ir and hiz_unit:drc), under which
+nothing fails any more. The deck ran on 56 of 276 windows, as in r8, and the stock markers rose
+from 29,169 in 16 rules to 88,696 in 18, most of them the via rules that the checked grid
+alone shows.
+
+=============  ============================  ==========================
+Check          r8                            fp1
+=============  ============================  ==========================
+ir, VDD        15.5% (109 mV)                2.19% (15.3 mV)
+ir, VSS        14.0% (97.8 mV)               2.52% (17.6 mV)
+drc            91 M6.W.2, 23 V7.M7.EN.1      none judged
+=============  ============================  ==========================
+
 Timing
 ------
 
@@ -69,10 +91,13 @@ hold buffers at the tree  8,729           6,346
 balancing buffers         3,734           2,851
 global route setup        -29.6 ps        -159.3 ps
 global route hold         -37.1 ps        -54.7 ps
+final setup at SS         -17.3 ps        -61.2 ps
+final hold at FF          -36.2 ps        -48.6 ps
 ========================  ==============  ==============
 
 The placed figures are ``flow/checks/margins.tcl`` on ``3_3_repair.odb``, the others the
-stages' own reports. The clock tree gained 42 ps of setup, but global route lost it again.
+stages' own reports, the final ones on the extracted parasitics of ``6_final.odb`` (r8's from
+its sign-off). The clock tree gained 42 ps of setup, but global route lost it again.
 Before the second route, the repair had reached -11.0 ps. The route after the repair
 stretched a few lane nets, and the worst path now runs from bank2's read data across to
 ``u_depth_lanes/write_mask[10]``, with two wires of 136 and 94 ps behind BUFx2 and BUFx10
@@ -83,7 +108,11 @@ drivers, and the bank's clock 168 ps later than the register's::
    283.4   94.0 1515.7 ^ u_depth_lanes/write_mask[10]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)
    -159.3   slack (VIOLATED)
 
-Only three endpoints are below -80 ps.
+Only three endpoints are below -80 ps at global route. Detailed routing ended clean
+(violations by iteration: 18,975, 2,884, 2,239, 66, 12, 1, 1, 0) with 512,413 um of wire, and
+the extracted setup came back to -61.2 ps (TNS -1,503 ps), still 44 ps worse than r8. The
+floorplan therefore does not yet pay for itself in routed timing. The lane paths between
+the channels want a look before the next floorplan change.
 
 Stage times
 -----------
@@ -98,7 +127,10 @@ scan       29 s     33 s
 repair     168 s    188 s
 cts        1589 s   1917 s
 grt        1370 s   2411 s
+drt        3383 s   4153 s
+final      286 s    329 s
 =========  =======  =======
 
 fp1 ran at a low priority beside other jobs on a shared machine, and the stages to placement
-and the tree on 4 threads against r8's 8.
+and the tree on 4 threads against r8's 8. The stages from the clock tree to the final
+database ran from 21:54 to 00:21 UTC.

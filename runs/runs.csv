@@ -9,3 +9,4 @@ r5,second RTL placed (-4.3 ps),final 6_final (no repair after global route),-27.
 r6,fourth RTL (bank read copies),5_1_grt stopped (RSZ-0060 at the hold buffer cap),-121.4,-4500.3,-117.2,0,,8647,61,41703,70848,97,not run
 r7,fourth RTL (gate copies and leaf balancing),final 6_final and sign-off (SIGNOFF FAIL),-388.5,-154158.0,-187.3,0,0,9139.6,64,41703,77864,1142,not run
 r8,fourth RTL (long clock wires buffered; make signoff from a clean checkout of cfb254e),final 6_final and sign-off (SIGNOFF FAIL),-17.3,-68.8,-36.2,0,0,8560.4,61,41703,69937,408,not run
+fp1,fourth RTL (banks moved east; grid strapped on M5 to M9),final 6_final (sign-off of ir grid and drc only),-61.2,-1503.0,-48.6,0,0,8563.5,61,41703,68164,777,not run
