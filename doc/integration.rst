@@ -19,7 +19,7 @@ interface sits on its edge in bus order, alternating between the edge's two
 layers, so that the pins of one layer are 0.192 um apart. Positions are in
 um from the block's lower left corner, along the edge (y on the west and
 east edges, x on the north and south edges), and give the first and last pin
-centre of the group.
+centre of the group, as placed in the final database of run r9.
 
 .. list-table::
    :header-rows: 1
@@ -45,22 +45,22 @@ centre of the group.
    * - tile_out_valid, tile_out_ready, tile_out_last, tile_out_data (259)
      - north
      - M5, M7
-     - 89.004
-     - 113.772
+     - 107.004
+     - 131.772
    * - tile_in_valid, tile_in_ready, tile_in_last, tile_in_data (259)
      - north
      - M5, M7
-     - 150.444
-     - 175.212
+     - 170.460
+     - 195.228
    * - scan_in[n] and scan_out[n] for chains 0 to 3
      - south
      - M5, M7
-     - 17.676 (chain 0)
-     - 99.152 (chain 3)
+     - 18.396 (chain 0)
+     - 104.144 (chain 3)
    * - scan_en
      - south
      - M5
-     - 99.276
+     - 104.268
      -
    * - core_rst_n, core_clk, test_mode
      - south
@@ -70,16 +70,16 @@ centre of the group.
    * - scan_in[n] and scan_out[n] for chains 4 to 7
      - south
      - M5, M7
-     - 126.252 (chain 4)
-     - 197.200 (chain 7)
+     - 132.684 (chain 4)
+     - 210.192 (chain 7)
    * - apb_clk, apb_rst_n, apb_psel, apb_penable, apb_pwrite, apb_pready,
        apb_pslverr, apb_paddr, apb_pwdata, apb_prdata (79)
      - south
      - M5, M7
-     - 204.924
-     - 212.412
+     - 214.908
+     - 222.396
 
-core_clk is on M7 at x = 113.680 and apb_clk on M5 at x = 204.924. Each
+core_clk is on M7 at x = 113.680 and apb_clk on M5 at x = 214.908. Each
 chain's scan_in is on M5 and its scan_out on M7, beside it. The supply pins
 are the M9 straps described under Power. The abstract gives every pin
 exactly.

@@ -155,7 +155,11 @@ foreach path $paths {
     foreach step [lindex $path 3] {
         set edge [lindex $step 0 0 0]
         if {[$edge role] eq "wire"} {
-            dict set path_nets [get_full_name [get_nets -of_objects [$edge to_pin]]] 1
+            # A wire into an output port has no net inside the block in STA, and the port's
+            # net carries the port's name.
+            set pin [$edge to_pin]
+            set net [get_nets -quiet -of_objects $pin]
+            dict set path_nets [get_full_name [expr {$net in {"" NULL} ? $pin : $net}]] 1
         }
     }
 }

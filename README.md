@@ -10,53 +10,56 @@ sample in sixteen depth lanes. A tile streamer stores and reloads tiles over a
 100 C) and is built flat, from hand-written Verilog through
 OpenROAD-flow-scripts synthesis and the project's own OpenROAD Tcl stages.
 
-![routed layout, run r8](runs/r8_routed.png)
+![routed layout, run r9](runs/r9_routed.png)
 
 ## Status
 
-The block is not signed off. The RTL is frozen at commit a3ba5de (see below), the reference
-model and testbench pass every run, and `make signoff` runs from a clean checkout through
-synthesis, scan, clock tree, routing and GDS to the project's own checks and the full
-`signoff run signoff/hiz_unit.toml` (both modes, slow, typical and fast corners, power, IR
-drop, DRC and LVS). Run r8 (`runs/r8.rst`) is that command on a clean checkout of commit
-cfb254e, the flow of the current head: SIGNOFF FAIL, with slack, electrical, clocks, IR drop
-and DRC open and every other check passing, LVS, equivalence, gate-level simulation and
-crossings included (the failed list of its report holds only stale pending rows, since
-removed). Read again with the current pending list and `--record` (`runs/r8_record.txt`), the
-same databases give SIGNOFF OPEN: 23 checks pass, and ir, drc, slack, clocks and electrical
-stay open; that run's figures are the reference in `runs/signoff.csv`. Run r7 (`runs/r7.rst`), the first pass of the frozen RTL to GDS, found the clock
-wire that r8 fixes. Every check that fails stands in `signoff/pending` with its figure.
+The block is not signed off. Run r9 (`runs/r9.rst`, commit 29fb2cd) is the latest run to
+GDS and sign-off. It carries the two RTL changes made for the stage margins after the freeze,
+the floorplan with the banks 17 um further east and a grid strapped on every layer from M5 to
+M9, a clock tree built from one leaf driver per 12 registers, and a per-layer RC table fitted
+on r8. Its sign-off read SIGNOFF FAIL: 22 checks pass, LVS, equivalence, gate-level simulation,
+crossings, grid, IR drop and clocks among them, slack and electrical stay open, and ir, drc,
+clocks and record failed only on pending rows that r9 left with nothing under them (since
+removed) and on its figures' drift from r8's reference row (`runs/r9_signoff.txt`).
 
-Figures below name their run. r8 is commit cfb254e throughout; later commits change only
-records and the pending list. r7 ran the clock-tree stage of commit a8d938e and the later
-stages of commit cfb254e without its clock-tree change. Bench, coverage and mutant figures come
-from the sign-off runs of r7 and r8 and from `signoff run --only lock,design,bench,coverage,mutants`
-on the frozen RTL.
+RTL freeze: commit a3ba5de. The RTL has since changed three times, each for the stage-margin
+report and each reviewed against the specification by a reader who did not write it (rows F1,
+B1 and F2 of `doc/design_review.rst`). The third change (commit 36b8fc8: the clear depth
+copied for each bank and a reset synchronizer for each gated port output) came after r9 and
+has been run only through placement and in CI.
 
-RTL freeze: commit a3ba5de. Later RTL changes need a reason from a report, a review finding or
-a failing test, and name it in their commit.
+Figures below name their run. r9 ran the stages of commit 29fb2cd (its final stage from
+commit 35ec0c1, with the same scripts). Bench, coverage and mutant figures come from the CI run
+of commit 98997cc.
 
 Open items, each with its figure in `signoff/pending`:
 
-- slack on the routed r8: setup -17.3 ps at SS (9 endpoints) and hold -36.2 ps at FF (339
-  endpoints); nothing repairs the routed database yet;
-- electrical (9 pins over the slew limit), clock-pin slew (178 ps at TT against 60 ps) and
-  port-register skew (93 ps at SS against 50 ps);
-- the static IR drop, 15.5% on VDD against 3%, at a summary register file, and 114 DRC
-  markers of two M6 and V7 rules on the power grid's via stacks from M5 to M8 (`runs/r7.rst`);
-- the stage margins (+13.3, -18.4 and -29.6 ps on r8 against 100, 60 and 30 ps), the
-  correlation (310 of 500 endpoints over 5%, worst +14.7%) and the cell count (69,937 with
-  taps against about 50,000).
+- slack on the routed r9: setup -81.9 ps at SS (34 endpoints) and hold -48.0 ps at FF (82
+  endpoints). The global route's repair reached +40.9 ps, and the stage's second full route
+  then stretched lane nets that nothing repairs; the ECO stage (`make eco`, `runs/r8_eco.rst`)
+  does not yet finish its detailed route (DRT-0206), so the final stage starts from the routed
+  database;
+- electrical: 87 pins over the slew limit at SS, from the same stretched lane nets;
+- the record figures, which moved from r8's reference row with the RTL and floorplan;
+- the stage margins (+47.6, +34.6 and -53.0 ps on r9 against 100, 60 and 30 ps);
+- the scan capture test, which still maps a register that the back-end change moved.
 
-Known weaknesses: two mutants survive, one that adds an unused bank read and one that takes
-each APB command into the core twice, and `runs/function.rst` argues that no order the interface
-allows shows either at the ports; the testbench judges "uncontended" latency conservatively;
-counter wrap and the scan capture cycle are checked only on the final netlist by `make
-scan-capture` (outside CI), since no bench run can count to 2^32, and the bench covers
-test_mode in one run of resets and traffic; the scan chains were stitched before
-the clock tree, so most hold buffers sit on shift paths between different clock gate copies;
-the right fifth of the core holds few cells while the logic between the banks is dense
-(`runs/r7_routed.png`).
+Closed since r8: the static IR drop (15.5% in r8; the grid of runs fp1 and r9 passes the
+sign-off ir, grid and drc checks), the 114 DRC markers on the old grid's via stacks, and the
+cell count (69,937 with taps in r8, 51,365 in r9, with 6,231 hold buffers against r8's 17,648
+and no clock balancing chains), the clocks check (port-register skew and clock-pin slew), and the correlation (310 of 500 endpoints over 5% in r8, none
+in r9, whose parasitics the RC table was not fitted on).
+
+Known weaknesses: two mutants of the frozen RTL survived, and `runs/function.rst` argues that
+no order the interface allows shows either at the ports; the testbench judges "uncontended"
+latency conservatively; counter wrap and the scan capture cycle are checked only on the final
+netlist by `make scan-capture` (outside CI), since no bench run can count to 2^32; the
+Murphi model of the summary pipeline checks the forwarding window and priority but not the
+split into the fallback register and the registered choice; a port reset synchronizer that
+releases a cycle apart from the core's is checked only by reasoning and a scratch simulation
+(row F2); the lane paths between the channels move by up to 70 ps from one placement of the
+same netlist to the next.
 
 hiz_unit is one flat level, so flat timing across a hierarchy does not apply. Skew and
 insertion delay at the port registers are judged by the sign-off command's clocks check, so
@@ -68,25 +71,27 @@ holds the clock pins to its own limit.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, core | 1.0 GHz at SS | routed setup -17.3 ps at SS, hold -36.2 ps at FF | r8 sign-off, open |
-| Placed cells | about 50,000 | 46,378 placed; 69,937 with taps in the final database | r6, r8, open |
+| Clock, core | 1.0 GHz at SS | routed setup -81.9 ps at SS, hold -48.0 ps at FF | r9 sign-off, open |
+| Placed cells | about 50,000 | 47,547 standard cells (51,365 with taps) in the final database: 26,306 logic, 9,437 flops, 1,420 clock, 6,231 hold buffers, 3,883 repair buffers, 270 ties | r9 |
 | LANES | 16, or 8 after trial synthesis | 16 (LANES = 8 gives fewer cells, see `runs/lanes.rst`) | r4 |
-| Utilization at floorplan | 52% | 52% of a 223.02 x 111.51 um core; 61% in the final database | r8 |
-| SLVT share | at most 32% | 0.6% (408 cells) in the final database | r8 |
-| Throughput (bench_throughput_pct) | at least 100 | 100 | r8 sign-off |
-| Uncontended latency (bench_latency_cycles) | at most 12 | 9 | r8 sign-off |
-| Coverage, lines and branches | 90% | passes (3 of 3 items), in CI | r8 sign-off |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30 and 18 of 20; two survivors | mutants |
-| Setup slack after placement | at least 100 ps | +13.3 ps | r8, open |
-| Setup slack after clock tree | at least 60 ps | -18.4 ps, hold -19.0 ps at FF | r8, open |
-| Setup slack after global route | at least 30 ps | -29.6 ps, hold -37.1 ps at FF (r7: -597.5 ps) | r8, open |
-| Estimate against extraction | within 5% | 310 of 500 endpoints over, worst +14.7% | r8, open |
-| Static IR drop | 3% per rail | 15.5% VDD, 14.0% VSS | r8 sign-off, open |
-| DRC, LVS | clean | DRC 114 markers in two rules; LVS passes | r8 sign-off, open |
-| Clock skew at port registers | 50 ps (sign-off clocks check) | 93 ps at SS | r8 sign-off, open |
-| Scan shift and flush | every chain | all 8 chains pass on the final database | r8 |
-| Scan capture against the RTL | every chain | 9,510 flops match, all six counters wrap | r8 |
-| Early sign-off on the placed database | passes | PARTIAL, every judged check passes | r6 |
+| Utilization at floorplan | 52% | 52% of a 223.02 x 111.51 um core; 55.9% in the final database | r9 |
+| Die area (goal) | at most 26,340 um2 | 26,333 um2 (227.34 x 115.83 um) | r9 |
+| SLVT share | at most 32% | 0.6% (307 cells) in the final database | r9 |
+| Throughput (bench_throughput_pct) | at least 100 | 100 | CI of 98997cc |
+| Uncontended latency (bench_latency_cycles) | at most 12 | 9 | CI of 98997cc |
+| Coverage, lines and branches | 90% | passes (3 of 3 items) | CI of 98997cc |
+| Mutants | 26 of 30, 14 of 20 | passes (2 of 2 items) | CI of 98997cc |
+| Setup slack after placement | at least 100 ps | +47.6 ps | r9, open |
+| Setup slack after clock tree | at least 60 ps | +34.6 ps, hold +3.5 ps at FF | r9, open |
+| Setup slack after global route | at least 30 ps | -53.0 ps, hold -49.8 ps at FF | r9, open |
+| Estimate against extraction | within 5% | 0 of 500 endpoints over, mean error 2.11%, worst -4.98%, with the RC table fitted on r8 | r9 |
+| Static IR drop | 3% per rail | passes (fp1: 2.19% VDD, 2.52% VSS) | r9 and fp1 sign-off |
+| DRC, LVS | clean | no judged marker in the deck's sampled windows; LVS passes | r9 sign-off |
+| Clock skew at port registers, clock-pin slew | 50 ps, 60 ps (sign-off clocks check) | both pass (r8: 93 ps skew, 178 ps slew at TT) | r9 sign-off |
+| Scan shift and flush | every chain | all 8 chains pass on the final database | r9 |
+| Scan capture against the RTL | every chain | the test stops on a register that moved (r8: 9,510 flops match) | r9, open |
+| Hand-off views | build and read back | all 12 views pass their read-back | r9 |
+| Early sign-off on the placed database | passes | passes in CI | CI of 98997cc |
 
 ## Using the repository
 
