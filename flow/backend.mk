@@ -39,12 +39,10 @@ $(BUILD)/5_2_route.odb: $(BUILD)/keys/drt.key
 final: $(BUILD)/6_final.gds
 
 # Timing and electrical repair on the routed database
-# make eco runs it on its own. Its detailed route does not finish yet (DRT-0206 on port nets
-# that got hold buffers, runs/r8_eco.rst), so the final stage still starts from 5_2_route.odb.
 include flow/eco.mk
 
-$(BUILD)/keys/final.key: $(BUILD)/5_2_route.odb FORCE
-	$(call key,$@,$(BUILD)/5_2_route.odb $(SETUP) flow/final.tcl)
+$(BUILD)/keys/final.key: $(BUILD)/5_3_eco.odb FORCE
+	$(call key,$@,$(BUILD)/5_3_eco.odb $(SETUP) flow/final.tcl)
 
 $(BUILD)/6_final.gds: $(BUILD)/keys/final.key
 	$(call stage,final)

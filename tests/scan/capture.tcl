@@ -23,7 +23,7 @@ set fixed {
     u_apb_registers/event_culled   1
     u_apb_registers/event_passed   16
     u_apb_registers/event_stored   1
-    u_apb_registers/event_reloaded 1
+    u_tile_streamer/reloaded_event 1
     u_apb_registers/event_errors   3
     u_apb_registers/counter_clear  0
     u_result_output/count          0
