@@ -48,7 +48,7 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_base
 repair_timing -setup -setup_margin 20 -repair_tns 0 -max_iterations 200 -verbose
 # Reaching the buffer cap stops the repair with RSZ-0060, and what is left stays in the reports.
-if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 2 -verbose} message]} {
+if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 3 -verbose} message]} {
     puts "hold repair stopped: $message"
 }
 set_dont_use $dont_use
@@ -64,6 +64,24 @@ if {[catch {global_route -congestion_iterations 100 -congestion_report_file $bui
     write_db $build/5_1_grt_failed.odb
     utl::error FLW 32 "global route after repair failed: $message"
 }
+estimate_parasitics -global_routing
+report_margins "after second route"
+
+# Repair on the final global route
+# In run r9 the second full route took setup at SS from +40.9 to -53.0 ps and left 87 pins
+# over the slew limit, on lane nets that it routed longer than the first route had, and
+# nothing repaired them before detailed routing. Electrical and setup repair run again here,
+# on the nets of this route, which is what detailed routing follows. The setup margin is
+# 30 ps, since r9's extracted setup read 29 ps below this route's estimate. The changes are
+# a few hundred cells, so the incremental route is short.
+global_route -start_incremental
+repair_design
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $dont_use_base
+repair_timing -setup -setup_margin 30 -repair_tns 0 -max_iterations 300 -verbose
+set_dont_use $dont_use
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_final.rpt
 estimate_parasitics -global_routing
 report_margins "after repair"
 
