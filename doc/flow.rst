@@ -29,7 +29,12 @@ content of its inputs changes.
      - clock gate copies, clock tree, leaf balancing, setup and hold repair
    * - grt, drt
      - ``5_1_grt.odb``, ``5_2_route.odb``
-     - global route with repair, detailed route
+     - global route with repair, a second global route with repair, detailed
+       route
+   * - eco
+     - ``5_3_eco.odb``
+     - setup, hold and electrical repair on extracted parasitics, incremental
+       routing, extraction again
    * - final
      - ``6_final.*``
      - fill, extraction, reports, GDS

@@ -38,7 +38,8 @@ $(BUILD)/5_2_route.odb: $(BUILD)/keys/drt.key
 # Fill, parasitics, reports and GDS
 final: $(BUILD)/6_final.gds
 
-# Timing and electrical repair on the routed database
+# Timing and electrical repair on the routed database (flow/eco.tcl), between detailed routing
+# and the final stage
 include flow/eco.mk
 
 $(BUILD)/keys/final.key: $(BUILD)/5_3_eco.odb FORCE

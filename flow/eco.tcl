@@ -108,6 +108,30 @@ unset_dont_touch $held_nets
 foreach net $port_nets {
     $net setDoNotTouch 0
 }
+
+# Hold buffers on port nets
+# The do-not-touch flag did not keep every hold buffer off the port nets in run r8's ECO, and
+# the detailed router left such a buffer's pin unreached (DRT-0206 on tile_in_data[187] and
+# quad_in_depth[356]). Any new buffer with a pin on a port net is taken out again, so that no
+# port net changes; the port paths keep the hold repair of the earlier stages.
+set port_buffers {}
+foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+            lappend port_buffers [$inst getName]
+            break
+        }
+    }
+}
+utl::info FLW 67 "[llength $port_buffers] new buffers on port nets taken out"
+# remove_buffers with no argument removes every buffer, so it runs only with names.
+if {[llength $port_buffers] > 0} {
+    remove_buffers {*}$port_buffers
+}
 report_margins "after repair"
 
 # SLVT share
