@@ -4,12 +4,16 @@ const
   SCALE: 2;
   MAX_DEPTH: 2;
 
-  -- Design choices. The design has three forwarding registers, matches on
-  -- pair and block, flushes at a tile open, and does not depend on the word
-  -- that a same-edge read returns.
+  -- Design choices. The design forwards the three quads ahead, matches on
+  -- pair and block, registers the merge choice once, loads the fallback
+  -- register from stage 3, and does not depend on the word that a same-edge
+  -- read returns.
   FORWARD_REGISTERS: 3;
+  YOUNGER_FIRST: true;
+  CHOICE_AFTER_REJECT: true;
+  CHOICE_REGISTERS: 1;
+  FALLBACK_ENABLE_STAGE: 3;
   PAIR_MATCH: true;
-  FLUSH_ON_OPEN: true;
   OLD_WORD_ON_COLLISION: true;
   NEW_WORD_ON_COLLISION: true;
   COMMAND_GAP: true;
@@ -52,6 +56,7 @@ type
     block: Block;
     clear_depth: Depth;
     word: Summary;
+    block_valid: boolean;
     compare: Compare;
     covered: Coverage;
     depth: Depths;
@@ -70,15 +75,18 @@ var
   last_pair: Pair;
   command_last: boolean;
 
-  -- stage2 samples the read address, stage3 holds the macro output and
-  -- stage4 tests and merges from the registered word
+  -- stage2 samples the read address and the block-valid bit, stage3 holds
+  -- the macro output and loads the fallback register, and stage4 tests and
+  -- merges from the fallback or the merge register
   stage1: Slot;
   stage2: Slot;
   stage3: Slot;
   stage4: Slot;
+  fallback: Summary;
+  use_merge: boolean;
+  late_choice: boolean;  -- only with CHOICE_REGISTERS = 2
   merge: Forward;
   history1: Forward;
-  history2: Forward;
 
   -- tables
   memory: array [Pair] of array [Block] of Summary;
@@ -244,15 +252,52 @@ end;
 
 -- forwarding
 
-function matches(e: Forward; s: Slot): boolean;
+function same_block(pair_a: Pair; block_a: Block; pair_b: Pair; block_b: Block): boolean;
+begin
+  if PAIR_MATCH then
+    return pair_a = pair_b & block_a = block_b;
+  end;
+  return block_a = block_b;
+end;
+
+-- Slots and entries are passed as var because rumur copies a value
+-- parameter bit by bit, which in the guards nearly doubled the run time.
+function matches(var e: Forward; var s: Slot): boolean;
 begin
   if isundefined(e.block) then
     return false;
   end;
-  if PAIR_MATCH then
-    return e.pair = s.pair & e.block = s.block;
+  return same_block(e.pair, e.block, s.pair, s.block);
+end;
+
+function is_quad(var s: Slot): boolean;
+begin
+  return !isundefined(s.kind) & s.kind = Quad;
+end;
+
+function forwarded(var s: Slot): boolean;
+begin
+  return matches(merge, s) | FORWARD_REGISTERS >= 3 & matches(history1, s);
+end;
+
+-- the fallback summary that stage 3 registers for its quad
+function fallback_summary(var s: Slot): Summary;
+var r: Summary;
+begin
+  if YOUNGER_FIRST & matches(merge, s) then
+    return merge.summary;
   end;
-  return e.block = s.block;
+  if FORWARD_REGISTERS >= 3 & matches(history1, s) then
+    return history1.summary;
+  end;
+  if matches(merge, s) then
+    return merge.summary;
+  end;
+  if s.block_valid then
+    return s.word;
+  end;
+  clear_summary(r, clear_depth[s.pair]);
+  return r;
 end;
 
 function tables_in_use(p: Pair): boolean;
@@ -286,9 +331,14 @@ begin
   undefine stage2;
   undefine stage3;
   undefine stage4;
+  undefine fallback;
+  use_merge := false;
+  undefine late_choice;
+  if CHOICE_REGISTERS = 2 then
+    late_choice := false;
+  end;
   undefine merge;
   undefine history1;
-  undefine history2;
   undefine memory;
   undefine valid;
   undefine clear_depth;
@@ -307,22 +357,18 @@ end;
 
 function pipeline_empty(): boolean;
 begin
-  return (isundefined(stage1.kind) | stage1.kind != Quad)
-         & (isundefined(stage2.kind) | stage2.kind != Quad)
-         & (isundefined(stage3.kind) | stage3.kind != Quad)
-         & (isundefined(stage4.kind) | stage4.kind != Quad)
+  return !is_quad(stage1) & !is_quad(stage2) & !is_quad(stage3) & !is_quad(stage4)
          & isundefined(merge.pair);
 end;
 
 function undrawn(): boolean;
 begin
-  return !isundefined(stage4.kind) & stage4.kind = Quad & isundefined(stage4.compare);
+  return is_quad(stage4) & isundefined(stage4.compare);
 end;
 
 function collision(): boolean;
 begin
-  return !isundefined(merge.pair) & !isundefined(stage2.kind) & stage2.kind = Quad
-         & merge.pair = stage2.pair & merge.block = stage2.block;
+  return !isundefined(merge.pair) & is_quad(stage2) & merge.pair = stage2.pair & merge.block = stage2.block;
 end;
 
 function edge_allowed(new_word: boolean): boolean;
@@ -344,12 +390,30 @@ var f: Compare;
     covered: Coverage;
     depth: Depths;
     seen: Summary;
+    tested: boolean;
     next_merge: Forward;
+    candidate: Summary;
+    next_fallback: Summary;
+    choice: boolean;
     word: Summary;
+    word_valid: boolean;
     p: Pair;
 begin
   undefine next_merge;
+  undefine candidate;
   undefine word;
+  undefine word_valid;
+  tested := false;
+
+  -- fallback for the quad in stage3, before a tile open in stage4 loads its
+  -- clear depth
+  if is_quad(stage3) then
+    candidate := fallback_summary(stage3);
+  end;
+  next_fallback := fallback;
+  if FALLBACK_ENABLE_STAGE = 3 & is_quad(stage3) | FALLBACK_ENABLE_STAGE = 4 & is_quad(stage4) then
+    next_fallback := candidate;
+  end;
 
   -- test and merge
   if !isundefined(stage4.kind) then
@@ -359,16 +423,10 @@ begin
       f := stage4.compare;
       covered := stage4.covered;
       depth := stage4.depth;
-      if matches(merge, stage4) then
+      if use_merge then
         seen := merge.summary;
-      elsif matches(history1, stage4) then
-        seen := history1.summary;
-      elsif FORWARD_REGISTERS >= 3 & matches(history2, stage4) then
-        seen := history2.summary;
-      elsif valid[p][stage4.block] then
-        seen := stage4.word;
       else
-        clear_summary(seen, clear_depth[p]);
+        seen := fallback;
       end;
       assert seen = reference[stage4.block] "quad sees a summary the reference does not have";
 
@@ -378,10 +436,10 @@ begin
             "quad culled with a sample that passes";
         end;
       else
+        tested := true;
         next_merge.pair := p;
         next_merge.block := stage4.block;
         next_merge.summary := merged(seen, f, covered, depth);
-        valid[p][stage4.block] := true;
         reference[stage4.block] := next_merge.summary;
         for i: Sample do
           if ALL_QUADS & covered[i] & passes(f, depth[i], shadow[stage4.block][i]) then
@@ -391,8 +449,6 @@ begin
       end;
     case Open:
       for b: Block do
-        valid[p][b] := false;
-        undefine memory[p][b];
         clear_summary(reference[b], stage4.clear_depth);
         if ALL_QUADS then
           for i: Sample do
@@ -401,46 +457,73 @@ begin
         end;
       end;
       clear_depth[p] := stage4.clear_depth;
-      if FLUSH_ON_OPEN then
-        if !isundefined(merge.pair) & merge.pair = p then undefine merge; end;
-        if !isundefined(history1.pair) & history1.pair = p then undefine history1; end;
-      end;
     case Close:
       undefine reference;
       undefine shadow;
     endswitch;
   end;
 
-  -- memory edge, where stage2 samples its address as the merge register writes
-  if !isundefined(stage2.kind) & stage2.kind = Quad then
-    if collision() & new_word then
-      word := merge.summary;
-    else
-      word := memory[stage2.pair][stage2.block];
+  -- merge choice for the quad in stage3
+  choice := is_quad(stage3) & is_quad(stage4)
+            & same_block(stage4.pair, stage4.block, stage3.pair, stage3.block)
+            & (tested | !CHOICE_AFTER_REJECT);
+
+  -- memory edge, where stage2 samples its address and valid bit as the merge
+  -- register writes
+  if is_quad(stage2) then
+    word_valid := valid[stage2.pair][stage2.block];
+    if word_valid then
+      if collision() & new_word then
+        word := merge.summary;
+      else
+        word := memory[stage2.pair][stage2.block];
+      end;
     end;
   end;
   if !isundefined(merge.pair) then
     memory[merge.pair][merge.block] := merge.summary;
+    valid[merge.pair][merge.block] := true;
+  end;
+
+  -- An open clears its pair's valid vector as it leaves stage1, when the
+  -- streamer grants the pair, and the clear wins over a write on that edge.
+  if !isundefined(stage1.kind) & stage1.kind = Open then
+    for b: Block do
+      valid[stage1.pair][b] := false;
+      undefine memory[stage1.pair][b];
+    end;
   end;
 
   -- shift
-  history2 := history1;
   history1 := merge;
   merge := next_merge;
+  fallback := next_fallback;
+  if CHOICE_REGISTERS = 2 then
+    use_merge := late_choice;
+    late_choice := choice;
+  else
+    use_merge := choice;
+  end;
   stage4 := stage3;
+  if is_quad(stage4) then
+    undefine stage4.word;
+    undefine stage4.block_valid;
+  end;
   stage3 := stage2;
-  if !isundefined(stage3.kind) & stage3.kind = Quad then
+  if is_quad(stage3) then
     stage3.word := word;
+    stage3.block_valid := word_valid;
   end;
   stage2 := stage1;
   stage1 := offer;
 
-  -- a word that forwarding will override is idle
-  if !isundefined(stage4.kind) & stage4.kind = Quad then
-    if matches(merge, stage4) | matches(history1, stage4)
-       | FORWARD_REGISTERS >= 3 & matches(history2, stage4) then
-      undefine stage4.word;
-    end;
+  -- a word or fallback that the selects will not take is idle
+  if is_quad(stage3) & forwarded(stage3) then
+    undefine stage3.word;
+    undefine stage3.block_valid;
+  end;
+  if !is_quad(stage4) | use_merge then
+    undefine fallback;
   end;
   command_last := COMMAND_GAP & !isundefined(offer.kind) & offer.kind != Quad;
 
