@@ -39,8 +39,7 @@ the run table.
        fallback summary register, and the registered use_merge choice adds
        quad k - 1 from the merge register in stage 4. The loop starts and
        ends at flops.
-     - test=forward, Murphi model summary_pipeline (which still follows the
-       earlier select of stage 4, see F1)
+     - test=forward, Murphi model summary_pipeline
    * - R2
      - With a four-entry queue and quad_in_ready taken from the queue state,
        eleven back-to-back tested quads overflow the queue. With four credits
@@ -142,8 +141,10 @@ the run table.
      - none (a documentation fault)
      - The RTL stays as it is. Protocol models now says that the RTL has the
        pair match and no flush, which its run with FLUSH_ON_OPEN=false shows
-       is enough. The summary_pipeline model still follows the select of
-       stage 4 with two history registers and was not changed. A
+       is enough. The summary_pipeline model, which then followed the select
+       of stage 4 with two history registers, now has the fallback register
+       and the registered choice, and its faults are listed in Protocol
+       models, Counterexamples. A
        SymbiYosys proof of the new block_test against that of commit
        11353da, with the stage 4 fields registered from stage 3, passed by
        k-induction at depth 14 (smtbmc, yices), and a yosys SAT proof showed

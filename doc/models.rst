@@ -32,22 +32,24 @@ Results
    * - tile_link
      - tile_link.m
      - 1,279,454
-     - 23 s
+     - 28 s
      - no error
    * - summary_forwarding
      - summary_pipeline.m, two blocks, quads back to back
-     - 1,591,644
-     - 80 s
+     - 311,082
+     - 17 s
      - no error
    * - summary_merge
      - summary_pipeline.m, one block, every function and depth
-     - 1,565,288
-     - 106 s
+     - 1,552,062
+     - 110 s
      - no error
 
-The whole ``model/run.sh``, with generation and compilation, takes about
-four minutes. Run times are with two threads on a machine running other
-jobs, and vary by about a third with its load.
+The figures are from ``make model`` at commit 6c2af2b, which took 3 minutes
+28 seconds with generation and compilation. Run times are with two threads
+on a machine running other jobs, and vary by about a third with its load.
+The forwarding run had 1,591,644 states at commit ef92eb6, when the model
+still had the single select of stage 4 with two history registers.
 
 Tile link model
 ---------------
@@ -129,24 +131,51 @@ more than one reload request.
 Summary pipeline model
 ----------------------
 
-``model/summary_pipeline.m`` is the front end of hiz_unit architecture,
-Pipeline, one clock edge per step. A quad accepted in cycle k is in stage1
-in cycle k+1, samples its read address at the end of cycle k+2, has the
-macro's word in cycle k+3 and the registered word in cycle k+4. In cycle
-k+4 it is tested and merged from the registered word, or from the merge
-register or one of two history registers when one of them holds the same
-pair and block (the youngest wins). The merge register writes the memory
-at the end of cycle k+5. The model keeps the summary memory of both pairs
-and each pair's block-valid vector and latched clear depth. The front end
-offers a quad, a bubble or a tile command in every cycle and never stalls.
+``model/summary_pipeline.m`` is the front end of hiz_unit specification,
+Pipeline, one clock edge per step, with the summary loop as the RTL builds
+it (hiz_unit specification, Summary loop and Forwarding). A quad accepted
+in cycle k goes through these steps:
 
-The RTL now makes the same choice in two steps. In cycle k+3 it matches the
-merge and history registers and registers the younger match or the memory
-word as a fallback summary, and in cycle k+4 a registered use_merge choice
-takes the merge register over it (hiz_unit specification, Forwarding). The
-model keeps the single select of cycle k+4, so it checks the forwarding
-window, the priority and the pair match, but not that split. The testbench
-run test=forward covers the split.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Cycle
+     - Stage
+     - Work in the model
+   * - k+1
+     - stage1
+     - A tile open in this stage clears its pair's block-valid vector at
+       the end of the cycle.
+   * - k+2
+     - stage2
+     - The read address and the block-valid bit are sampled at the end of
+       the cycle.
+   * - k+3
+     - stage3
+     - The quad is matched on pair and block with the merge register (quad
+       k-2) and the history register (quad k-3). The younger match, or else
+       the macro's word, or the pair's clear summary when the valid bit was
+       clear, is loaded into the fallback register. The use_merge choice is
+       registered from the match with quad k-1 in stage4 and that quad's
+       test.
+   * - k+4
+     - stage4
+     - The quad is tested and merged from the merge register when use_merge
+       is set and from the fallback register otherwise. A tile open in this
+       stage latches its pair's clear depth.
+   * - k+5
+     - merge register
+     - The merge register writes the memory and sets the block's valid bit
+       at the end of the cycle.
+   * - k+6
+     - history register
+     - The entry is matched by the quad three behind it.
+
+The model keeps the summary memory of both pairs and each pair's
+block-valid vector and latched clear depth. The front end offers a quad, a
+bubble or a tile command in every cycle and never stalls. The eight copies
+of use_merge in the RTL share one input, so the model has one.
 
 A quad draws its function, coverage and depths when it reaches the test,
 because no stage before it uses them. The states of the first three stages
@@ -167,12 +196,15 @@ therefore differ only in pair and block.
      - A rejected quad has no covered sample that would pass against the
        shadow depths.
    * - idle data
-     - The memory word of a block that is not valid, and every table of a
-       closed tile, is undefined, so any use of it is an error.
+     - The memory word of a block that is not valid, the word of a quad
+       that a forwarding register matches, the fallback register while
+       use_merge is set, and every table of a closed tile are undefined, so
+       any use of them is an error.
 
 A read of the address written on the same edge may return the old or the
 new word in the model, and the design must give the same results with
-either. The behavioural model of the macro gives the old word.
+either. The behavioural model of the macro gives the old word. The
+block-valid bit is a flop, so its read always gives the old value.
 
 Size and the cut
 ~~~~~~~~~~~~~~~~
@@ -185,8 +217,10 @@ pairs. Two blocks let a
 forwarding entry of another block sit between two quads of one block, and
 four quads in flight cover every distance from one to four.
 
-With every function, coverage and depth and quads back to back, the check
-had not finished after 35 million states, so the model runs twice.
+With every function, coverage and depth and quads back to back (the
+forwarding set-up with ``ALL_QUADS=true MAX_DEPTH=4``, at commit 6c2af2b),
+the check had explored 22 million states after five minutes, with 3.8
+million still queued, so the model runs twice.
 
 * summary_forwarding takes quads back to back on two blocks, under LESS and
   GREATER only, at depths 0 and 1.0, with a clear depth of 1.0. It checks
@@ -201,7 +235,9 @@ The cut leaves out the other six functions and the rounded depths while
 quads overlap, and a second block in the merge run. Tile opens with resume
 and quads accepted while no tile is open are also left out. A resume fills
 the pair before any quad of the tile is accepted, and a quad with no tile
-open changes no table.
+open changes no table. The model ends at the merge register, so the queue,
+and the copy of the test result that it takes a cycle after the payload,
+are not in it.
 
 The merge run needs codes of more than one bit. With one-bit codes, a
 merge rule that joins GREATER quads to the partial layer passed, because a
@@ -213,17 +249,23 @@ LEQUAL culling on an equal code.
 Design review finding R1
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-With ``FORWARD_REGISTERS=2`` (the merge register and one history register),
-the forwarding run fails within a second. A quad of block 1 is accepted in
-cycle k, two bubbles follow, and a quad of block 1 is accepted in cycle
-k+3. The first quad writes the memory at the end of cycle k+5 as the second
-samples its address. The memory gives the old word, and the first quad has
-already left the two forwarding registers, so the second quad sees the
-block's old summary. With the new word on that edge instead
-(``FORWARD_REGISTERS=2 OLD_WORD_ON_COLLISION=false``) the same run passes,
-so the fault is exactly the read-during-write edge of design review R1. It
-was seen to fail once on this bad input, and the design with three
-registers passes with either word.
+With ``FORWARD_REGISTERS=2``, stage3 matches the merge register only and
+the forwarding run fails within a second. In its trace a quad of block 1 is
+accepted in cycle k, a bubble follows, and quads of block 1 are accepted in
+cycles k+2 and k+3, the first of them rejected. The first quad writes the
+memory at the end of cycle k+5 as the third samples its address. The memory
+gives the old word, the rejected quad sets no use_merge, and the first quad
+is in the history register, which stage3 no longer matches. The third quad
+therefore sees the block's clear summary. This is the read-during-write
+edge of design review R1.
+
+With the new word on that edge (``FORWARD_REGISTERS=2
+OLD_WORD_ON_COLLISION=false``) the run fails as well, with a quad of block 1
+in cycle k and the next in cycle k+3, on the first write of the block. The
+valid bit sampled on that edge is still clear, so the quad
+takes the clear summary whatever the macro returns. The history match is
+therefore needed with either word, and the design with it passes with
+either.
 
 Decisions
 ---------
@@ -262,32 +304,42 @@ given here, and the RTL must follow it or give the same outcome.
    * - memory after a core reset
      - The memory keeps the last whole copy of each tile. A store cut by
        the reset is lost, and a later resume returns the copy before it.
-   * - history registers
-     - They hold the merge results of the last three cycles. Bubbles,
-       commands and rejected quads shift in empty entries, because the
-       read and write edges are fixed in cycles.
+   * - forwarding registers
+     - The merge register and the history register hold the merge results
+       of the last two cycles. Bubbles, commands and rejected quads shift in
+       empty entries, because the read and write edges are fixed in cycles.
    * - rejected quads
      - A rejected quad makes no memory write, no valid bit and no
        forwarding entry.
    * - block-valid vector
-     - A bit is set at the merge in cycle k+4 and read at the test, so the
-       memory word of a block that is not valid is never used.
+     - A bit is set by the memory write at the end of cycle k+5 and sampled
+       with the read address at the end of cycle k+2, so it always belongs
+       to the word that returns. A block that is not valid reads as the
+       clear summary, formed in stage3 from the pair's latched clear depth.
    * - tile open in the pipeline
-     - The open takes effect at its own test stage, in order with the
-       quads. It clears the pair's valid vector, latches its clear depth
-       and flushes that pair's forwarding entries.
+     - The open clears its pair's valid vector as it leaves stage1, once the
+       pair is granted, and latches the pair's clear depth at the end of its
+       stage4, in order with the quads. It does not flush the forwarding
+       registers.
 
-At the specification's timing, the pair match and the flush at a tile open
-never change a result, because quad_in_ready is low for a cycle after each
-command. The first quad of a new tile is accepted at least five cycles
-after the last quad of the previous tile, by which time the previous tile
-has left the three forwarding registers. The forwarding run passes with
-``PAIR_MATCH=false`` and with ``FLUSH_ON_OPEN=false``. With no low cycle
-after commands (``COMMAND_GAP=false``) the design still passes, but the
-pair match is then needed. The flush would be needed only if a pair could
-be opened again right after its own close, which alternation rules out. The
-RTL keeps the pair match, since it costs a comparator and makes the pipeline
-independent of the command gap, and has no flush.
+At the specification's timing the pair match never changes a result,
+because quad_in_ready is low for a cycle after each command. The first quad
+of a new tile is accepted at least five cycles after the last quad of the
+previous tile, by which time the previous tile has left the merge and
+history registers. The forwarding run passes with ``PAIR_MATCH=false``. The
+RTL keeps the pair match, which costs a comparator, and has no flush. A
+flush would be needed only if a pair could be opened again right after its
+own close, which alternation rules out.
+
+The low cycle after a tile open is needed for the clear summary. The open
+latches its pair's clear depth at the end of its stage4, and a quad accepted
+in the next cycle would form its clear summary in stage3 of that same
+cycle, from the depth of the pair's previous tile. With no low cycle after
+commands (``COMMAND_GAP=false``) both summary runs fail at once on that
+quad. The model holds the clear depth of a pair between tiles undefined, so
+the run stops at a read of an undefined value. The earlier form of the
+model, which latched the depth and formed the clear summary in the same
+stage, passed without the low cycle.
 
 Counterexamples
 ---------------
@@ -348,9 +400,36 @@ the others are faults that the design review or the plan already rules out.
      - Same-block quads three cycles apart miss each other (design review
        R1, above).
      - Same-block quads at distances 1 to 4 under every function, with
-       bubbles and other-block quads between.
-   * - ``COMMAND_GAP=false PAIR_MATCH=false``
-     - A quad of block 0, close, open, and a quad of block 0 on the other
-       pair three cycles later takes the old tile's summary.
-     - Close and open with a quad of the same block just before and just
-       after, at the shortest spacing that quad_in_ready allows.
+       bubbles and other-block quads between (test=forward).
+   * - ``YOUNGER_FIRST=false``
+     - Quads of block 1 in cycles k, k+1 and k+3. The third matches both
+       in stage3, takes the older one from the history register and misses
+       the quad two ahead.
+     - The same spacing, with a different summary after each of the first
+       two quads (test=forward, which failed with this edit as design
+       review F1 records).
+   * - ``CHOICE_AFTER_REJECT=false``
+     - Quads of block 1 back to back, the first rejected. use_merge is set
+       without the reject, and the second quad takes the merge register,
+       which holds no valid summary.
+     - A rejected quad followed at once by a quad of the same block
+       (test=forward, which failed with this edit as design review F1
+       records).
+   * - ``CHOICE_REGISTERS=2``
+     - The choice is taken one cycle late. Of two quads of block 1 back to
+       back, the second uses the choice made for the first, takes the
+       fallback register and misses the first quad.
+     - Same-block quads back to back (test=forward, distance 1).
+   * - ``FALLBACK_ENABLE_STAGE=4``
+     - The fallback register is enabled by a quad in stage4 instead of
+       stage3, so it is not loaded for a quad behind a bubble or a command.
+       The first quad after a tile open already takes a summary that was
+       never loaded for it.
+     - Quads with idle cycles between them (test=forward, the pattern with
+       idle cycles).
+   * - ``COMMAND_GAP=false``
+     - A quad accepted in the cycle after a tile open takes the clear depth
+       of its pair's previous tile (above).
+     - Open with a new clear depth and offer a quad in every cycle. The
+       first quad must be judged against the new depth, and quad_in_ready
+       must be low in the cycle after the open.

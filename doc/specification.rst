@@ -399,6 +399,14 @@ reload writes all 64 blocks and sets every bit. The streamer drains a pair
 with that pair's own vector and clear depth, so a write of CLEAR_DEPTH after
 the open never reaches a tile already open or draining.
 
+The open clears the vector when its pair is granted in stage 1 and latches
+the clear depth at the end of its stage 4, and a quad forms its clear
+summary in stage 3. A quad accepted in the cycle after the open would
+therefore take the clear depth of the pair's previous tile. The low cycle of
+quad_in_ready after every tile command (hiz_unit interface, Cost and order
+of commands) keeps the first quad two cycles behind the open, which is
+enough.
+
 The banks have one 256-bit valid vector and their own clear depth, and an
 address whose bit is clear reads as that depth. The banks load it from the
 value that the new tile's pair latched at its open, carried with the tile

@@ -55,8 +55,9 @@ Known weaknesses: two mutants of the frozen RTL survived, and `runs/function.rst
 no order the interface allows shows either at the ports; the testbench judges "uncontended"
 latency conservatively; counter wrap and the scan capture cycle are checked only on the final
 netlist by `make scan-capture` (outside CI), since no bench run can count to 2^32; the
-Murphi model of the summary pipeline checks the forwarding window and priority but not the
-split into the fallback register and the registered choice; a port reset synchronizer that
+Murphi model of the summary pipeline has the fallback register and the registered choice,
+but holds the eight use_merge copies as one register and ends at the merge, so the queue's
+late copy of the test result is not in it; a port reset synchronizer that
 releases a cycle apart from the core's is checked only by reasoning and a scratch simulation
 (row F2); the lane paths between the channels move by up to 70 ps from one placement of the
 same netlist to the next.
