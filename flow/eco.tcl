@@ -109,6 +109,40 @@ foreach net $port_nets {
     $net setDoNotTouch 0
 }
 
+# Hold at macro inputs
+# The repair above leaves the SRAM inputs alone. Their hold misses come from the macro clock
+# pins, which hang on the tree up to 80 ps after the lane registers that launch the write
+# data. A BUFx2 goes right at each failing pin, one round at a time, for as long as the pin's
+# setup slack at SS keeps room for it.
+set macro_buffer_cell [lindex $hold_buffers 0]
+set macro_hold_buffers 0
+for {set round 1} {$round <= 6} {incr round} {
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max [expr {$hold_margin * 1e-12}]] {
+        set pin [$path_end pin]
+        if {[$pin is_top_level_port] || ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            continue
+        }
+        if {[get_property $pin slack_max] > 60} {
+            lappend pins $pin
+        }
+    }
+    if {[llength $pins] == 0} {
+        break
+    }
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> x y
+        insert_buffer -buffer_cell $macro_buffer_cell -load_pins [list $pin] \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name macro_hold$macro_hold_buffers -net_name macro_hold_net$macro_hold_buffers
+        incr macro_hold_buffers
+    }
+    utl::info FLW 69 "macro hold round $round: [llength $pins] pins"
+}
+utl::info FLW 70 "$macro_hold_buffers hold buffers at macro inputs"
+report_margins "after macro hold"
+
 # Hold buffers on port nets
 # The do-not-touch flag did not keep every hold buffer off the port nets in run r8's ECO, and
 # the detailed router left such a buffer's pin unreached (DRT-0206 on tile_in_data[187] and
