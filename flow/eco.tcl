@@ -112,35 +112,44 @@ foreach net $port_nets {
 # Hold at macro inputs
 # The repair above leaves the SRAM inputs alone. Their hold misses come from the macro clock
 # pins, which hang on the tree up to 80 ps after the lane registers that launch the write
-# data. A BUFx2 goes right at each failing pin, one round at a time, for as long as the pin's
-# setup slack at SS keeps room for it.
+# data. Each pin under 20 ps of hold slack gets a chain of BUFx2 right in front of it, sized
+# from its extracted slack at 12 ps a buffer at FF to reach that 20 ps, while its setup slack
+# at SS keeps 30 ps a buffer. The count is not taken from the timing of the new nets, which
+# have no parasitics until they are routed: in run r10 that estimate put four pins at +1 ps
+# that read -9 to -21 ps once routed, and the margin covers an error of that size.
 set macro_buffer_cell [lindex $hold_buffers 0]
+set buffer_delay 12.0
+set macro_hold_margin 20.0
+set macro_pins {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max [expr {$macro_hold_margin * 1e-12}]] {
+    set pin [$path_end pin]
+    if {[$pin is_top_level_port] || ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        continue
+    }
+    set name [get_full_name $pin]
+    set slack [sta::format_time [$path_end slack] 3]
+    if {![dict exists $macro_pins $name] || $slack < [dict get $macro_pins $name]} {
+        dict set macro_pins $name $slack
+    }
+}
 set macro_hold_buffers 0
-for {set round 1} {$round <= 6} {incr round} {
-    set pins {}
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-            -slack_max [expr {$hold_margin * 1e-12}]] {
-        set pin [$path_end pin]
-        if {[$pin is_top_level_port] || ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-            continue
-        }
-        if {[get_property $pin slack_max] > 60} {
-            lappend pins $pin
-        }
+dict for {name slack} $macro_pins {
+    set count [expr {int(ceil(($macro_hold_margin - $slack) / $buffer_delay))}]
+    set pin [get_pins $name]
+    if {[get_property $pin slack_max] < 30.0 * $count} {
+        utl::warn FLW 71 "no room for $count hold buffers at $name (hold $slack ps)"
+        continue
     }
-    if {[llength $pins] == 0} {
-        break
-    }
-    foreach pin $pins {
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> x y
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> x y
+    for {set index 0} {$index < $count} {incr index} {
         insert_buffer -buffer_cell $macro_buffer_cell -load_pins [list $pin] \
             -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
             -buffer_name macro_hold$macro_hold_buffers -net_name macro_hold_net$macro_hold_buffers
         incr macro_hold_buffers
     }
-    utl::info FLW 69 "macro hold round $round: [llength $pins] pins"
 }
-utl::info FLW 70 "$macro_hold_buffers hold buffers at macro inputs"
+utl::info FLW 70 "$macro_hold_buffers hold buffers at [dict size $macro_pins] macro inputs"
 report_margins "after macro hold"
 
 # Hold buffers on port nets
