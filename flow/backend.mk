@@ -42,8 +42,8 @@ final: $(BUILD)/6_final.gds
 # and the final stage
 include flow/eco.mk
 
-$(BUILD)/keys/final.key: $(BUILD)/5_3_eco.odb FORCE
-	$(call key,$@,$(BUILD)/5_3_eco.odb $(SETUP) flow/final.tcl)
+$(BUILD)/keys/final.key: $(BUILD)/5_4_eco.odb FORCE
+	$(call key,$@,$(BUILD)/5_4_eco.odb $(SETUP) flow/final.tcl)
 
 $(BUILD)/6_final.gds: $(BUILD)/keys/final.key
 	$(call stage,final)

@@ -1,7 +1,13 @@
 # Timing and electrical repair on the routed database
 
 set ::clock_tree_built 1
-set stage_input $::env(BUILD_DIR)/5_2_route.odb
+# Rounds
+# Round 1 starts from the detailed route and round 2 from round 1, for what the first round's
+# estimate of its new nets missed.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_input [lindex {5_2_route 5_3_eco} [expr {$eco_round - 1}]]
+set eco_output [lindex {5_3_eco 5_4_eco} [expr {$eco_round - 1}]]
+set stage_input $::env(BUILD_DIR)/$eco_input.odb
 source flow/setup.tcl
 set_thread_count 4
 
@@ -42,7 +48,7 @@ proc footprint {master} {
 # Extracted parasitics
 # The kit has one set of extraction rules, so the detailed route's SPEF goes into each corner.
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/5_2_route.spef
+    read_spef -corner $corner $build/$eco_input.spef
 }
 report_margins "before repair"
 
@@ -230,13 +236,13 @@ foreach name [dict keys $changed_nets] {
     }
 }
 utl::info FLW 63 "[dict size $changed_nets] nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/${eco_output}_congestion.rpt
 
 # Detailed route
 # The router can stop with DRT-1231 (a pin without an access point) on nets that no change
 # touched. Their wires are removed as well and the route is run again, at most three times.
 set_thread_count 8
-set drc_report $build/reports/5_3_eco_drc.rpt
+set drc_report $build/reports/${eco_output}_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
@@ -271,18 +277,18 @@ if {![design_is_routed]} {
     utl::error FLW 66 "the ECO left unrouted nets"
 }
 global_connect
-write_db $build/5_3_eco.odb
+write_db $build/$eco_output.odb
 
 # Timing on extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit(RCX_RULES)
-write_spef $build/5_3_eco.spef
+write_spef $build/$eco_output.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/5_3_eco.spef
+    read_spef -corner $corner $build/$eco_output.spef
 }
 report_margins "after route"
 
-utl::teeFileBegin $build/reports/5_3_eco.txt
+utl::teeFileBegin $build/reports/$eco_output.txt
 foreach {corner side} {slow max slow min fast min} {
     set scene [sta::find_scene $corner]
     puts "worst slack $side [sta::format_time [sta::worst_slack_scene $scene $side] 2] ($corner)"

@@ -1,7 +1,7 @@
 # Fill, final database, parasitics, reports and GDS
 
 set ::clock_tree_built 1
-set stage_input $::env(BUILD_DIR)/5_3_eco.odb
+set stage_input $::env(BUILD_DIR)/5_4_eco.odb
 source flow/setup.tcl
 
 file mkdir $build/reports
