@@ -223,5 +223,4 @@ the run table.
        committed test. It was checked in a copy of the xprop testbench that
        held one first stage low for one more cycle, in all eight cases, with
        no cycle in which a port and its internal transfer differed in 200
-       cycles. The crossings check was not run, because it needs a routed
-       database (6_final.odb) and none was built.
+       cycles. The crossings check passed on the release 1.0 database.

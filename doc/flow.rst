@@ -31,10 +31,11 @@ content of its inputs changes.
      - ``5_1_grt.odb``, ``5_2_route.odb``
      - global route with repair, a second global route with repair, detailed
        route
-   * - eco
-     - ``5_3_eco.odb``
+   * - eco, eco2
+     - ``5_3_eco.odb``, ``5_4_eco.odb``
      - setup, hold and electrical repair on extracted parasitics, incremental
-       routing, extraction again
+       routing, extraction again; the second round starts from the first
+       round's database and mends what its estimate of new nets missed
    * - final
      - ``6_final.*``
      - fill, extraction, reports, GDS
@@ -230,38 +231,59 @@ Stage margins and correlation
 floors and the method are given in the hiz_unit specification, Stage margins
 and Correlation.
 
-.. list-table:: Stage margins of run r8 (flow/checks/margins.tcl)
+.. list-table:: Stage margins (flow/checks/margins.tcl), setup at SS and hold at FF
    :header-rows: 1
-   :widths: 22 20 18 20 20
+   :widths: 18 22 12 16 16 16
 
    * - After
      - Estimate
      - Floor
-     - Setup at SS
-     - Hold at FF
+     - r8
+     - r9
+     - release 1.0
    * - placement
      - placement, ideal clocks
      - 100 ps
-     - +13.3 ps
-     - -1.4 ps
+     - +13.3, -1.4 ps
+     - +47.6 ps
+     - +9.9, -2.2 ps
    * - clock tree
      - placement, propagated
      - 60 ps
-     - -18.4 ps
-     - -19.0 ps
+     - -18.4, -19.0 ps
+     - +34.6, +3.5 ps
+     - +22.8, +4.1 ps
    * - global route
      - global route
      - 30 ps
-     - -29.6 ps
-     - -37.1 ps
+     - -29.6, -37.1 ps
+     - -53.0, -49.8 ps
+     - +35.9, -21.6 ps
 
-All three margins are missed on r8, and each stands in the pending list.
+The global-route margin is met from release 1.0 on, since the stage repairs
+again after its second full route. The placement and clock-tree margins are
+missed and stand in the pending list. The release RTL (clear-depth copies
+and port reset synchronizers) placed 38 ps worse than r9's on a lane's
+bank-word path, within the 70 ps by which that path class moves between
+placements.
+
+On the release run the global-route estimate is within 5% of extraction on
+491 of the 500 worst endpoints, with a mean error of 1.44% (signed -0.87%),
+and misses the target on 9. The output tile_in_ready reads 12.6% slow
+(292.4 ps estimated, 259.7 ps extracted), one result register input
+(out_mask[12]) 5.4% slow, and seven input paths from tile_in_data into the
+streamer's in_data registers 5.2% to 7.4% fast. Those input paths arrive at
+235 to 310 ps from a port with little logic in between, which points to
+chains of hold buffers on short nets, a kind of net that the table, fitted
+on the worst paths' long nets, was not fitted on. The class has not been
+examined path by path. On r9, the first run after the fit, no endpoint was
+over 5% (mean 2.11%, worst -4.98%).
 
 The correlation of r8 was measured four times on its final database, each
 time with ``flow/checks/correlation.tcl`` and a different RC set-up. The
 last three tables were fitted to r8 itself, so their figures show how well
 the estimate can follow this block's routing, not how well it predicts a new
-run. The release run will be the first independent measurement. Each row
+run. r9 and the release run were measured with the last of them. Each row
 gives the endpoints over 5% of the 500, the mean error, the mean signed
 error and the worst error.
 
@@ -295,37 +317,6 @@ result register, which the estimate puts up to 7.9% too slow, and the lanes'
 write-word paths, up to 5.5% too fast. The placement estimate, with its
 single signal wire, puts the result register's paths up to 22% too slow and
 reads a worst slack of -51.1 ps against -17.3 ps extracted.
-
-With the committed table the stage margins of r8's own databases read
-differently, as below. The databases are r8's, optimized against r8's
-set-up, so these figures show how the new estimates judge them, and the
-next run from placement will be the real measurement.
-
-.. list-table:: Stage margins of run r8's databases, r8's set-up against the committed table (flow/checks/margins.tcl)
-   :header-rows: 1
-   :widths: 28 24 24 24
-
-   * - After
-     - Floor
-     - r8's set-up
-     - committed table
-   * - placement
-     - 100 ps
-     - +13.3 ps
-     - -44.9 ps
-   * - clock tree
-     - 60 ps
-     - -18.4 ps
-     - -39.2 ps
-   * - global route
-     - 30 ps
-     - -29.6 ps
-     - -12.7 ps
-
-The placement estimate now reads the placed block 58 ps worse, since r8's
-set-up had put its wires about 4% too fast on the worst paths, and the
-global-route estimate reads 17 ps better, within 5 ps of the extracted
--17.3 ps.
 
 Hand-off
 --------

@@ -8,8 +8,8 @@ and scan chains, and the copies have no signals in common. The block is
 227.34 x 115.83 um, with its core of 223.02 x 111.51 um inset by 2.16 um on
 every side, and its long side runs west to east. What happens at the ports
 is specified in the hiz_unit interface. This note covers what the rest of
-the chip must provide and what the hand-off views give it. Figures that name
-run r8 come from its final database and will be replaced by the release run.
+the chip must provide and what the hand-off views give it. Figures come from
+the final database of the release 1.0 run (see the README).
 
 Pins
 ----
@@ -19,7 +19,8 @@ interface sits on its edge in bus order, alternating between the edge's two
 layers, so that the pins of one layer are 0.192 um apart. Positions are in
 um from the block's lower left corner, along the edge (y on the west and
 east edges, x on the north and south edges), and give the first and last pin
-centre of the group, as placed in the final database of run r9.
+centre of the group, as placed in the final databases of run r9 and of the
+release run, which hold the same positions.
 
 .. list-table::
    :header-rows: 1
@@ -97,21 +98,21 @@ Clocks and resets
      - Insertion delay at FF
    * - core_clk
      - 1.0 GHz in func, 100 MHz in shift
-     - 422.6 ps (380 to 525)
-     - 252.1 ps (228 to 328)
+     - 270.5 ps (232 to 313)
+     - 170.2 ps (136 to 203)
    * - apb_clk
      - 100 MHz in both modes, asynchronous to core_clk
-     - 56.4 ps (54 to 59)
-     - 34.7 ps (33 to 36)
+     - 71.2 ps (69 to 74)
+     - 42.6 ps (41 to 44)
 
 The insertion delay is the mean clock arrival at the block's registers,
-measured from the clock pin on the extracted r8 database in func mode. The
-figures in parentheses are the earliest and latest rising arrival, which the
-Liberty models carry as clock-tree-path arcs. The port budgets below count
+measured from the clock pin on the extracted release database in func mode.
+The figures in parentheses are the earliest and latest rising arrival, as
+the Liberty models carry them in their clock-tree-path arcs. The port budgets below count
 from the mean, so the chip's tree must clock the registers on the other side
 of each link at the block's mean arrival, which means reaching the block's
 clock pin that much earlier than those registers. For example, a chip
-register that talks to the quad input at SS must be clocked 422.6 ps after
+register that talks to the quad input at SS must be clocked 270.5 ps after
 core_clk reaches the block's pin. Each hand-off SDC repeats the means of its
 mode at SS, TT and FF in its head.
 
@@ -223,7 +224,7 @@ and the tester drives core_rst_n and apb_rst_n directly. No chain ends on
 the first stage of a synchronizer. The clock gates take scan_en on their SE
 pins, so every register shifts. The flops are SDFHx1, which have only an
 inverted output, so a bit may come out of a chain inverted. The chains were
-shifted and flushed on the final database of run r8.
+shifted and flushed on the final database of the release run.
 
 .. list-table::
    :header-rows: 1
@@ -232,8 +233,12 @@ shifted and flushed on the final database of run r8.
    * - Chain
      - Ports
      - Clock
-     - Flops in r8
-   * - 0 to 5
+     - Flops
+   * - 0
+     - scan_in[0], scan_out[0]
+     - core_clk
+     - 1,348
+   * - 1 to 5
      - scan_in[n], scan_out[n]
      - core_clk
      - 1,349 each
@@ -287,9 +292,11 @@ pattern. The pattern leaves the east 45 um of the block without a point, so
 bank3 has the highest drop of the banks. A chip that can add a point on each
 rail near x = 205 um would lower it.
 
-Each copy takes 83 mW at 1 GHz on the workload (run r8's sign-off, 0.7 V),
-32 mW of it the specification's macro powers and 33 mW the macros' own
-Liberty power, which is 118.5 mA. Eight copies take about 0.66 W.
+Each copy takes 81.2 mW at 1 GHz on the workload (the release run's
+sign-off, 0.7 V), 65.5 mW of it in the macros (the specification's 32 mW
+and the macros' own Liberty power), and draws 116 mA. Eight copies take
+about 0.65 W. From the 16 points above the release database drops 2.26% (15.8 mV)
+at its worst, so the block uses three quarters of the 3% limit.
 
 
 Hand-off views
@@ -331,10 +338,10 @@ fails the target.
        propagated clocks and the port delays counted from a register at the
        mean clock arrival, headed by the insertion delays above
 
-On r8's final database every read-back passes. OpenSTA on the hand-off
-netlist, SPEF and func SDC gives a worst setup slack of -17.3 ps at SS and
-a worst hold slack of -36.2 ps at FF, the figures of r8's sign-off run. Not
-yet tried are a chip placement with the abstract, a flat timing run of the
+On the release run's final database every read-back passes. OpenSTA on the
+hand-off netlist, SPEF and func SDC gives a worst setup slack of +9.8 ps at
+SS and a worst hold slack of -10.8 ps at FF, the figures of that run's
+sign-off. Not yet tried are a chip placement with the abstract, a flat timing run of the
 block inside a chip against its models, and a GDS merge with real macro
 layouts.
 
@@ -346,7 +353,7 @@ The views leave out or estimate the following.
 - The macros' power is an abstract figure (6 mW for each fakeram_256x128
   and 2 mW for each fakeregfile_64x64 at 1 GHz), not a model.
 - The Liberty models cover the paths from and to the ports only, with no
-  power or leakage figures. They are written from run r8, which is not
+  power or leakage figures. They are written from release 1.0, which is not
   signed off (see the README).
 - The abstract has no antenna figures, since the kit's technology LEF has no
   antenna rules.

@@ -17,3 +17,6 @@ b4,back-end RTL (one hit copy for each pair of lanes),placed 3_3_repair,-2.2,-6.
 r8c,fourth RTL (r8 placed database; clock tree from leaf drivers; no balancing chains),global route 5_1_grt (detailed route not run),-84.8,-6588.1,-34.1,0,,7515.8,57,41703,53462,201,not run
 fp1,fourth RTL (banks moved east; grid strapped on M5 to M9),final 6_final (sign-off of ir grid and drc only),-61.2,-1503.0,-48.6,0,0,8563.5,61,41703,68164,777,not run
 r9,sixth RTL (front-end and back-end changes; banks moved east; grid on M5 to M9; leaf-driven clock tree; fitted RC table),final 6_final and sign-off (see runs/r9.rst),-81.9,-1034.9,-48.0,0,0,7475,56,38828,51365,307,not run
+r10,seventh RTL (clear-depth copies and port reset synchronizers; repair after the second global route; ECO stage),final 6_final and sign-off (see runs/r10.rst),9.8,0,-20.8,0,0,7307.6,56,39123,52136,334,not run
+release-1.0,seventh RTL (as r10; SRAM input hold chains sized from extracted slack),final 6_final and sign-off from a clean checkout (see runs/release-1.0.rst),9.8,0,-10.8,0,0,7309.0,56.2,39123,52155,334,not run
+r11,seventh RTL (release 1.0's database with a second ECO round),final 6_final and sign-off (see runs/r11.rst),9.8,0,5.1,0,0,,,39123,,,not run
