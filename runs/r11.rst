@@ -24,6 +24,14 @@ Sign-off
 --------
 
 The sign-off command ran on r11's final database, GDS and netlist in the worktree of commit
-fc0ef48. Its slack check passed every item at every corner and mode, and failed only on the
-pending row that the release had left with nothing under it. electrical stayed open on the
-release's one slew pin (u_tile_streamer/_2486_/B2, 332 ps at SS).
+fc0ef48, for 33 minutes::
+
+   SIGNOFF FAIL hiz_unit (not signed off): 25 passed; failed: slack; open: electrical, record;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its slack check passed every item at every corner and mode (setup +9.8 ps at SS, hold
++5.1 ps at FF, +10.4 ps at TT, +18.6 ps at SS), and failed only on the pending row that the
+release had left with nothing under it. electrical stayed open on the release's one slew pin
+(u_tile_streamer/_2486_/B2, 332 ps at SS). record compared r11 with the r8 reference row that
+the worktree still held, and lock did not apply there. Cell area is 7,309.9 um2 (48,350
+cells), power 81.16 mW, IR drop 2.26%.
