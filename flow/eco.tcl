@@ -74,6 +74,32 @@ foreach net $port_nets {
 # Electrical repair
 repair_design
 
+# Slew left after the electrical repair
+# On the release database repair_design reported the one pin over the limit, on a long net
+# from a lane's select into the streamer (332 ps at SS against 320), as repaired and changed
+# nothing. Each load pin still over the limit is moved onto a BUFx6f placed at its driver,
+# which then drives the long wire.
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::teeStringEnd]
+set slew_buffers 0
+foreach {-> name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+        continue
+    }
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq ""} {
+        continue
+    }
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] -> x y
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [list $pin] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name slew_buffer$slew_buffers -net_name slew_net$slew_buffers
+    incr slew_buffers
+}
+utl::info FLW 72 "$slew_buffers load pins over the slew limit moved onto a buffer at their driver"
+
 # Setup repair
 # SLVT is freed under the same 32% cap as in the earlier stages. A Vt swap keeps the cell's
 # pins, so it costs no routing.
