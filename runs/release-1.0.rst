@@ -89,4 +89,7 @@ What stays open
   6 to 11 ps short once routed. A second ECO round on this database (run r11,
   ``runs/r11.rst``) closes them; it is in the flow after this release.
 - The slew pin on bank_data[465]: the ECO's electrical repair finds it and changes nothing.
+  A step that moves such a pin onto a buffer at its driver clears it (run r12,
+  ``runs/r12.rst``), and with it the sign-off command reads SIGNOFF PASS on that copy of the
+  release database.
 - Stage margins after placement and after the tree, and the correlation's 9 endpoints.

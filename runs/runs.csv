@@ -20,3 +20,4 @@ r9,sixth RTL (front-end and back-end changes; banks moved east; grid on M5 to M9
 r10,seventh RTL (clear-depth copies and port reset synchronizers; repair after the second global route; ECO stage),final 6_final and sign-off (see runs/r10.rst),9.8,0,-20.8,0,0,7307.6,56,39123,52136,334,not run
 release-1.0,seventh RTL (as r10; SRAM input hold chains sized from extracted slack),final 6_final and sign-off from a clean checkout (see runs/release-1.0.rst),9.8,0,-10.8,0,0,7309.0,56.2,39123,52155,334,not run
 r11,seventh RTL (release 1.0's database with a second ECO round),final 6_final and sign-off (see runs/r11.rst),9.8,0,5.1,0,0,7309.9,56.2,39123,,,not run
+r12,seventh RTL (release 1.0's database with a second ECO round and the slew step),final 6_final and sign-off (see runs/r12.rst),9.8,0,5.1,0,0,7310.0,56.2,39123,,,not run

@@ -38,6 +38,11 @@ After the release, the flow runs the ECO stage a second time on its own routed
 database (commit fc0ef48). On a copy of the release database (run r11,
 `runs/r11.rst`) that round closes the hold misses, and the sign-off command
 then reads every slack item as passing, with only the slew pin left open.
+With one more ECO step for that pin (commit 8f2cd12, run r12, `runs/r12.rst`),
+the sign-off command reads SIGNOFF PASS on a second copy of the release
+database. That database was built in two parts, so this is not a sign-off of
+the block: the commit of these steps has not yet run `make signoff` from a
+clean checkout.
 
 Closed since run r9: routed setup (-81.9 ps in r9), 86 of the 87 slew
 violations, the global-route margin, the ECO stage's detailed route, the scan
@@ -61,8 +66,9 @@ coverage and mutant figures are the release run's sign-off, which CI repeats.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, core | 1.0 GHz at SS | setup +9.8 ps at SS; hold -10.8 ps at FF on 4 endpoints | release 1.0, open |
-| Clock, core, after the second ECO round | 1.0 GHz at SS | setup +9.8 ps at SS; hold passes at every corner | r11 |
-| Electrical | slew 320 ps | 1 pin at 332 ps at SS | release 1.0, open |
+| Clock, core, after the second ECO round | 1.0 GHz at SS | setup +9.8 ps at SS; hold +5.1 ps at FF | r11, r12 |
+| Electrical | slew 320 ps | 1 pin at 332 ps at SS; none in r12 | release 1.0, open |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (release 1.0); SIGNOFF PASS on r12's database, built in two parts | release 1.0, r12 |
 | Placed cells | about 50,000 | 48,337 standard cells (52,155 with taps): 26,545 logic, 9,535 flops, 1,418 clock, 6,731 hold buffers, 3,826 repair buffers, 282 ties | release 1.0 |
 | LANES | 16, or 8 after trial synthesis | 16 (LANES = 8 gives fewer cells, see `runs/lanes.rst`) | r4 |
 | Utilization | 52% at floorplan | 52% of a 223.02 x 111.51 um core; 56.2% in the final database | release 1.0 |
