@@ -153,10 +153,11 @@ report_clock_leaves
 # Timing repair
 # Setup at SS and hold at FF in one pass, both corners loaded. The hold margin covers the gap
 # between estimated and extracted parasitics at FF, which was 6 ps after global route in run
-# r5. SLVT is freed again for setup, under the same 32% cap as after placement.
+# r5. The setup margin is the specification's stage margin after the clock tree (60 ps, 6% of
+# the period). SLVT is freed again for setup, under the same 32% cap as after placement.
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_base
-if {[catch {repair_timing -setup -hold -setup_margin 20 -hold_margin 8 -repair_tns 50 -verbose} message]} {
+if {[catch {repair_timing -setup -hold -setup_margin 60 -hold_margin 8 -repair_tns 50 -verbose} message]} {
     puts "repair stopped: $message"
 }
 set_dont_use $dont_use
