@@ -22,11 +22,12 @@ content of its inputs changes.
      - scan flops, outline, macros, pins, taps, power grid
    * - place, scan, repair
      - ``3_1`` to ``3_3``
-     - global placement, chains stitched by location, repair at SS, legal
-       rows
+     - global placement, chains stitched by location, repair at SS up to
+       the 100 ps stage margin, legal rows
    * - cts
      - ``4_cts.odb``
-     - clock gate copies, clock tree, leaf balancing, setup and hold repair
+     - clock gate copies, clock tree, leaf balancing, setup repair up to
+       the 60 ps stage margin and hold repair
    * - grt, drt
      - ``5_1_grt.odb``, ``5_2_route.odb``
      - global route with repair, a second global route with repair, detailed

@@ -85,19 +85,27 @@ report_parasitic_annotation
 
 # Endpoint set
 # The endpoints are chosen once, here from the extracted timing, with the path that is worst at
-# each. The path ends are read out at once, because the next search frees them.
-set points_of {}
-foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count $endpoint_count \
-        -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack] {
+# each. The path ends are read out at once, because the next search frees them. The search
+# gives each path group its own worst paths, so an endpoint that two groups time (an output
+# port under a clock and under a max delay, for one) can come twice: only its worst path is
+# kept, and each group gives twice the count so that 500 distinct endpoints remain.
+set worst_of [dict create]
+foreach path_end [find_timing_paths -path_delay max -scenes slow \
+        -group_path_count [expr {2 * $endpoint_count}] -endpoint_path_count 1 \
+        -unique_paths_to_endpoint -sort_by_slack] {
+    set slack [get_property $path_end slack]
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    if {[dict exists $worst_of $endpoint] && [lindex [dict get $worst_of $endpoint] 0] <= $slack} {
+        continue
+    }
     set points {}
     foreach point [get_property $path_end points] {
         set transition [expr {[$point edge] eq "^" ? "rise" : "fall"}]
         lappend points [list [get_property $point pin] $transition [get_property $point arrival]]
     }
-    set endpoint [get_full_name [get_property $path_end endpoint]]
-    lappend points_of [list [get_property $path_end slack] $endpoint $points]
+    dict set worst_of $endpoint [list $slack $endpoint $points]
 }
-set points_of [lrange [lsort -real -index 0 $points_of] 0 [expr {$endpoint_count - 1}]]
+set points_of [lrange [lsort -real -index 0 [dict values $worst_of]] 0 [expr {$endpoint_count - 1}]]
 set endpoints [lsort -unique [lmap entry $points_of {lindex $entry 1}]]
 if {[llength $endpoints] != $endpoint_count || [llength $points_of] != $endpoint_count} {
     utl::error FLW 70 "[llength $endpoints] distinct endpoints found, $endpoint_count needed"
