@@ -234,7 +234,7 @@ and Correlation.
 
 .. list-table:: Stage margins (flow/checks/margins.tcl), setup at SS and hold at FF
    :header-rows: 1
-   :widths: 18 22 12 16 16 16
+   :widths: 16 20 10 14 14 13 13
 
    * - After
      - Estimate
@@ -242,31 +242,48 @@ and Correlation.
      - r8
      - r9
      - release 1.0
+     - r14
    * - placement
      - placement, ideal clocks
      - 100 ps
      - +13.3, -1.4 ps
      - +47.6 ps
      - +9.9, -2.2 ps
+     - +100.8, -2.2 ps
    * - clock tree
      - placement, propagated
      - 60 ps
      - -18.4, -19.0 ps
      - +34.6, +3.5 ps
      - +22.8, +4.1 ps
+     - +67.5, +4.1 ps
    * - global route
      - global route
      - 30 ps
      - -29.6, -37.1 ps
      - -53.0, -49.8 ps
      - +35.9, -21.6 ps
+     - +36.7, -14.3 ps
 
 The global-route margin is met from release 1.0 on, since the stage repairs
-again after its second full route. The placement and clock-tree margins are
-missed and stand in the pending list. The release RTL (clear-depth copies
-and port reset synchronizers) placed 38 ps worse than r9's on a lane's
-bank-word path, within the 70 ps by which that path class moves between
-placements.
+again after its second full route. Up to release 1.0 the repairs after
+placement and after the tree stopped at the first positive slack and at
+20 ps, so the placement and clock-tree margins were missed although the
+repairs had room: the release RTL placed at +9.9 ps on a lane's bank-word
+path, within the 70 ps by which that path class moves between placements.
+From commit fc56b80 the two repairs aim at the specification's margins
+(``repair_timing -setup_margin 100`` and ``60``). On r14 the placement
+repair took that path to +100.8 ps with 81 resized cells (79 of them Vt
+swaps) and 3 buffers, and the tree stage ended at +67.5 ps with the same
+2,709 hold buffers as before. Both margins are met, the placement one by
+0.8 ps.
+
+On r14 the estimate misses the target on 20 endpoints (mean error 2.04%,
+worst +9.95% at tile_in_ready), all read slow, on paths from res_out_ready,
+tile_in_valid and to tile_in_ready. ``runs/correlation.rst`` gives the
+attempts and the cause: a per-net error of up to 2 fF either way on the
+short nets of the hold-buffer chains at the ports, which a per-layer table
+cannot follow.
 
 On the release run the global-route estimate is within 5% of extraction on
 491 of the 500 worst endpoints, with a mean error of 1.44% (signed -0.87%),

@@ -9,7 +9,7 @@ and scan chains, and the copies have no signals in common. The block is
 every side, and its long side runs west to east. What happens at the ports
 is specified in the hiz_unit interface. This note covers what the rest of
 the chip must provide and what the hand-off views give it. Figures come from
-the final database of the release 1.0 run (see the README).
+the final database of run r14 (see the README).
 
 Pins
 ----
@@ -19,8 +19,8 @@ interface sits on its edge in bus order, alternating between the edge's two
 layers, so that the pins of one layer are 0.192 um apart. Positions are in
 um from the block's lower left corner, along the edge (y on the west and
 east edges, x on the north and south edges), and give the first and last pin
-centre of the group, as placed in the final databases of run r9 and of the
-release run, which hold the same positions.
+centre of the group, as placed in the final databases of runs r9, release 1.0
+and r14, which hold the same positions.
 
 .. list-table::
    :header-rows: 1
@@ -98,21 +98,21 @@ Clocks and resets
      - Insertion delay at FF
    * - core_clk
      - 1.0 GHz in func, 100 MHz in shift
-     - 270.5 ps (232 to 313)
-     - 170.2 ps (136 to 203)
+     - 261.3 ps (228 to 306)
+     - 163.5 ps (136 to 199)
    * - apb_clk
      - 100 MHz in both modes, asynchronous to core_clk
-     - 71.2 ps (69 to 74)
+     - 71.1 ps (68 to 74)
      - 42.6 ps (41 to 44)
 
 The insertion delay is the mean clock arrival at the block's registers,
-measured from the clock pin on the extracted release database in func mode.
+measured from the clock pin on r14's extracted database in func mode.
 The figures in parentheses are the earliest and latest rising arrival, as
 the Liberty models carry them in their clock-tree-path arcs. The port budgets below count
 from the mean, so the chip's tree must clock the registers on the other side
 of each link at the block's mean arrival, which means reaching the block's
 clock pin that much earlier than those registers. For example, a chip
-register that talks to the quad input at SS must be clocked 270.5 ps after
+register that talks to the quad input at SS must be clocked 261.3 ps after
 core_clk reaches the block's pin. Each hand-off SDC repeats the means of its
 mode at SS, TT and FF in its head.
 
@@ -170,7 +170,11 @@ Port timing
 
 The budgets are the specification's and are taken outside the block, both
 ways, from the mean clock arrival at the block's registers. Every core port
-meets a register with no logic in between. The sign-off constraints
+meets a register with no logic in between, with three kinds of exception:
+res_out_ready also enables the result buffer's read side, tile_in_valid also
+counts finished reloads in the tile streamer, and quad_in_ready,
+res_out_valid, tile_out_valid and tile_in_ready each pass a gate that holds
+the output low while its own port reset synchronizer is in reset. The sign-off constraints
 drive every input with a BUFx2_ASAP7_75t_L cell and load every output with
 4 fF.
 
@@ -224,7 +228,7 @@ and the tester drives core_rst_n and apb_rst_n directly. No chain ends on
 the first stage of a synchronizer. The clock gates take scan_en on their SE
 pins, so every register shifts. The flops are SDFHx1, which have only an
 inverted output, so a bit may come out of a chain inverted. The chains were
-shifted and flushed on the final database of the release run.
+shifted and flushed on the final database of run r14.
 
 .. list-table::
    :header-rows: 1
@@ -292,10 +296,10 @@ pattern. The pattern leaves the east 45 um of the block without a point, so
 bank3 has the highest drop of the banks. A chip that can add a point on each
 rail near x = 205 um would lower it.
 
-Each copy takes 81.2 mW at 1 GHz on the workload (the release run's
-sign-off, 0.7 V), 65.5 mW of it in the macros (the specification's 32 mW
+Each copy takes 81.1 mW at 1 GHz on the workload (run r14's sign-off,
+0.7 V), 65.5 mW of it in the macros (the specification's 32 mW
 and the macros' own Liberty power), and draws 116 mA. Eight copies take
-about 0.65 W. From the 16 points above the release database drops 2.26% (15.8 mV)
+about 0.65 W. From the 16 points above r14's database drops 2.26% (15.8 mV)
 at its worst, so the block uses three quarters of the 3% limit.
 
 
@@ -338,9 +342,9 @@ fails the target.
        propagated clocks and the port delays counted from a register at the
        mean clock arrival, headed by the insertion delays above
 
-On the release run's final database every read-back passes. OpenSTA on the
-hand-off netlist, SPEF and func SDC gives a worst setup slack of +9.8 ps at
-SS and a worst hold slack of -10.8 ps at FF, the figures of that run's
+On run r14's final database every read-back passes. OpenSTA on the
+hand-off netlist, SPEF and func SDC gives a worst setup slack of +19.6 ps at
+SS and a worst hold slack of +5.0 ps at FF, the figures of that run's
 sign-off. Not yet tried are a chip placement with the abstract, a flat timing run of the
 block inside a chip against its models, and a GDS merge with real macro
 layouts.
@@ -353,7 +357,7 @@ The views leave out or estimate the following.
 - The macros' power is an abstract figure (6 mW for each fakeram_256x128
   and 2 mW for each fakeregfile_64x64 at 1 GHz), not a model.
 - The Liberty models cover the paths from and to the ports only, with no
-  power or leakage figures. They are written from release 1.0, which is not
-  signed off (see the README).
+  power or leakage figures. They are written from run r14, which the
+  sign-off command passed (see the README).
 - The abstract has no antenna figures, since the kit's technology LEF has no
   antenna rules.

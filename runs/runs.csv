@@ -21,3 +21,5 @@ r10,seventh RTL (clear-depth copies and port reset synchronizers; repair after t
 release-1.0,seventh RTL (as r10; SRAM input hold chains sized from extracted slack),final 6_final and sign-off from a clean checkout (see runs/release-1.0.rst),9.8,0,-10.8,0,0,7309.0,56.2,39123,52155,334,not run
 r11,seventh RTL (release 1.0's database with a second ECO round),final 6_final and sign-off (see runs/r11.rst),9.8,0,5.1,0,0,7309.9,56.2,39123,,,not run
 r12,seventh RTL (release 1.0's database with a second ECO round and the slew step),final 6_final and sign-off (see runs/r12.rst),9.8,0,5.1,0,0,7310.0,56.2,39123,,,not run
+r13,seventh RTL (make final from a clean checkout of e998319),5_2_route; ECO stage stopped by DRT-1231 (see runs/r13.rst),14.5,,-42.8,0,0,,,39123,,,not run
+r14,seventh RTL (repairs to the stage margins; clean checkout of fc56b80 to GDS and 0a8f997 for the checks),final 6_final and sign-off (SIGNOFF PASS; see runs/r14.rst),19.6,0,5.0,0,0,7277.8,56.1,39123,51742,248,not run

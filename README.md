@@ -10,85 +10,74 @@ sample in sixteen depth lanes. A tile streamer stores and reloads tiles over a
 100 C) and is built flat, from hand-written Verilog through
 OpenROAD-flow-scripts synthesis and the project's own OpenROAD Tcl stages.
 
-<img src="runs/release-1.0_routed.png" alt="routed layout, release 1.0" width="480">
+<img src="runs/r14_routed.png" alt="routed layout, run r14" width="480">
 
-## Release 1.0
+## Status
 
-Release 1.0 is commit de76a1c, built by `make signoff` from a clean checkout
-(`runs/release-1.0.rst`). **It is not signed off.** The sign-off command read
-SIGNOFF FAIL: 26 checks pass, LVS, equivalence, gate-level simulation, crossings,
-DRC, IR drop, clocks and the lock among them. Two stay open, and record failed
-only because the run recorded its own figures as the new reference and left its
-pending row with nothing under it (the row is removed).
+Run r14 signs the block off: `make final` and then `make signoff
+SIGNOFF_ARGS=--record` in one clean clone, synthesis to GDS at commit fc56b80
+and the hand-off views, own checks and sign-off at 0a8f997, which changes no
+stage script (`runs/r14.rst`). The sign-off command reads **SIGNOFF PASS**,
+28 checks passed, with setup +19.6 ps at SS and hold +5.0 ps at FF.
+`make signoff` itself ends with an error, because one own check, the
+correlation, fails (below). Figures
+below come from r14 unless another run is named; bench, coverage and mutant
+figures are r14's sign-off, which CI repeats.
 
-Open, each with its figure in `signoff/pending`:
+Release 1.0 (commit de76a1c, `runs/release-1.0.rst`) was not signed off; the
+second ECO round, the slew step and the repairs to the stage margins closed
+its open items.
 
-- slack: hold -10.8 ps at FF on four data inputs of bank2, whose clock pin is
-  reached 61 ps after the lane registers that launch into it; setup passes at
-  every corner (+9.8 ps at SS);
-- electrical: one pin at 332 ps of slew against 320 ps at SS, on a long net from
-  a lane into the tile streamer;
-- the stage margins after placement (+9.9 ps against 100 ps) and after the clock
-  tree (+22.8 ps against 60 ps); after global route the margin is met (+35.9 ps
-  against 30 ps);
-- correlation: 9 of the 500 worst endpoints are over 5% (mean error 1.44%);
-- the clock tree still needs 2,709 hold buffers, and the block 6,731 in all.
+Open, with its figure in `signoff/pending`:
 
-After the release, the flow runs the ECO stage a second time on its own routed
-database (commit fc0ef48). On a copy of the release database (run r11,
-`runs/r11.rst`) that round closes the hold misses, and the sign-off command
-then reads every slack item as passing, with only the slew pin left open.
-With one more ECO step for that pin (commit 8f2cd12, run r12, `runs/r12.rst`),
-the sign-off command reads SIGNOFF PASS on a second copy of the release
-database. That database was built in two parts, so this is not a sign-off of
-the block: the commit of these steps has not yet run `make signoff` from a
-clean checkout.
+- correlation: 20 of the 500 worst endpoints are over 5% (mean error 2.04%,
+  worst +9.95% at tile_in_ready). All are short paths from or to ports
+  through chains of hold buffers; four RC set-ups were tried
+  (`runs/correlation.rst`).
 
-Closed since run r9: routed setup (-81.9 ps in r9), 86 of the 87 slew
-violations, the global-route margin, the ECO stage's detailed route, the scan
-capture test, and the record of reference figures. Earlier runs closed the IR
-drop, the grid's DRC markers, the clocks check and the cell count.
-
-Known weaknesses: two mutants of the frozen RTL survive, and
-`runs/function.rst` argues that no order the interface allows shows either at
-the ports; the Murphi model of the summary pipeline treats the eight use_merge
-copies as one register and ends at the merge; a port reset synchronizer that
-releases a cycle apart from the core's is checked only by reasoning and a
-scratch simulation (row F2 of `doc/design_review.rst`); the lane paths move by
-up to 70 ps from one placement of the same netlist to the next; counter wrap
-and the scan capture cycle are checked only on the final netlist, outside CI.
-
-Figures below come from the release run unless another run is named. Bench,
-coverage and mutant figures are the release run's sign-off, which CI repeats.
+Known weaknesses: the tree stage still inserts 2,709 hold buffers and the
+block holds 6,338, where the clock plan aims at hundreds; the clock-pin slew
+(58.3 of 60 ps), the worst data slew (317.4 of 320 ps) and the placed margin
+(+0.8 ps over its floor) pass with little room; the ECO stage's detailed
+route gives up after three DRT-1231 stops, which ended run r13 of the commit
+before (`runs/r13.rst`); global route gave different figures in r13 than in
+release 1.0 on a tree database with the same slacks, so a repeat of r14 may
+not give the same figures; one mutant of the frozen RTL survives, and
+`runs/function.rst` argues that no order the interface allows shows it at
+the ports; the Murphi model of the summary pipeline treats the eight
+use_merge copies as one register and ends at the merge; a port reset
+synchronizer that releases a cycle apart from the core's is checked only by
+reasoning and a scratch simulation (row F2 of `doc/design_review.rst`);
+counter wrap and the scan capture cycle are checked only on the final
+netlist, outside CI.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, core | 1.0 GHz at SS | setup +9.8 ps at SS; hold -10.8 ps at FF on 4 endpoints | release 1.0, open |
-| Clock, core, after the second ECO round | 1.0 GHz at SS | setup +9.8 ps at SS; hold +5.1 ps at FF | r11, r12 |
-| Electrical | slew 320 ps | 1 pin at 332 ps at SS; none in r12 | release 1.0, open |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (release 1.0); SIGNOFF PASS on r12's database, built in two parts | release 1.0, r12 |
-| Placed cells | about 50,000 | 48,337 standard cells (52,155 with taps): 26,545 logic, 9,535 flops, 1,418 clock, 6,731 hold buffers, 3,826 repair buffers, 282 ties | release 1.0 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | r14 |
+| Clock, core | 1.0 GHz at SS | setup +19.6 ps at SS, +162.5 ps at TT; hold +5.0 ps at FF | r14 |
+| Electrical | slew 320 ps | no pin over; worst 317.4 ps at SS | r14 |
+| Placed cells | about 50,000 | 47,924 standard cells (51,742 with taps): 26,548 logic, 9,535 flops, 1,418 clock, 6,338 hold buffers, 3,803 repair buffers, 282 ties | r14 |
 | LANES | 16, or 8 after trial synthesis | 16 (LANES = 8 gives fewer cells, see `runs/lanes.rst`) | r4 |
-| Utilization | 52% at floorplan | 52% of a 223.02 x 111.51 um core; 56.2% in the final database | release 1.0 |
-| Die area (goal) | at most 26,340 um2 | 26,333 um2 (227.34 x 115.83 um) | release 1.0 |
-| SLVT share | at most 32% | 0.7% (334 cells) | release 1.0 |
-| Throughput (bench_throughput_pct) | at least 100 | 100 | release 1.0 |
-| Uncontended latency (bench_latency_cycles) | at most 12 | 9 | release 1.0 |
-| Coverage, lines and branches | 90% | 99.7% lines, 99.2% branches | release 1.0 |
-| Mutants | 26 of 30, 14 of 20 | 100% and 95% killed | release 1.0 |
-| Setup slack after placement | at least 100 ps | +9.9 ps | release 1.0, open |
-| Setup slack after clock tree | at least 60 ps | +22.8 ps, hold +4.1 ps at FF | release 1.0, open |
-| Setup slack after global route | at least 30 ps | +35.9 ps, hold -21.6 ps at FF | release 1.0 |
-| Estimate against extraction | within 5% | 9 of 500 endpoints over, mean error 1.44%, worst +12.58% | release 1.0, open |
-| Static IR drop | 3% per rail | 2.26% (15.8 mV) | release 1.0 |
-| DRC, LVS | clean | no judged marker; LVS passes | release 1.0 |
-| Port-register skew, clock-pin slew | 50 ps, 60 ps | 31.2 ps, 34.9 ps | release 1.0 |
-| Power | | 81.16 mW at 1 GHz on the workload, 65.47 mW of it the macros | release 1.0 |
-| Scan shift and flush | every chain | all 8 chains | release 1.0 |
-| Scan capture against the RTL | every chain | all 8 chains, 9,509 flops compared | release 1.0 |
-| Hand-off views | build and read back | all 12 views | release 1.0 |
+| Utilization | 52% at floorplan | 52% of a 223.02 x 111.51 um core; 56.1% in the final database | r14 |
+| Die area (goal) | at most 26,340 um2 | 26,333 um2 (227.34 x 115.83 um) | r14 |
+| SLVT share | at most 32% | 0.5% (248 cells) | r14 |
+| Throughput (bench_throughput_pct) | at least 100 | 100 | r14 |
+| Uncontended latency (bench_latency_cycles) | at most 12 | 9 | r14 |
+| Coverage, lines and branches | 90% | 99.7% lines, 99.2% branches | r14 |
+| Mutants | 26 of 30, 14 of 20 | 100% and 95% caught (one control survivor) | r14 |
+| Setup slack after placement | at least 100 ps | +100.8 ps | r14 |
+| Setup slack after clock tree | at least 60 ps | +67.5 ps, hold +4.1 ps at FF | r14 |
+| Setup slack after global route | at least 30 ps | +36.7 ps, hold -14.3 ps at FF | r14 |
+| Estimate against extraction | within 5% | 20 of 500 endpoints over, mean error 2.04%, worst +9.95% | r14, open |
+| Static IR drop | 3% per rail | 2.26% (15.8 mV) | r14 |
+| DRC, LVS | clean | no judged marker; LVS passes | r14 |
+| Port-register skew, clock-pin slew | 50 ps, 60 ps | 38.4 ps, 58.3 ps | r14 |
+| Power | | 81.13 mW at 1 GHz on the workload, 65.47 mW of it the macros | r14 |
+| Scan shift and flush | every chain | all 8 chains | r14 |
+| Scan capture against the RTL | every chain | all 8 chains | r14 |
+| Hand-off views | build and read back | all 12 views | r14 |
 | Early sign-off on the placed database | passes | passes | CI |
 
 ## Building
