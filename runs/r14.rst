@@ -3,7 +3,8 @@ r14: SIGNOFF PASS from a clean checkout
 
 Run r14 is ``make final`` and then ``make signoff SIGNOFF_ARGS=--record`` in one clean clone
 of the repository, on 8 threads, with an empty build folder and an empty HOME. The clone was
-taken at commit fc56b80, whose one change against the release flow and e998319 is that the
+taken at commit fc56b80. Against release 1.0 its flow adds the second ECO round and the slew
+step (runs r11 and r12), and against e998319, the commit of run r13, its one change is that the
 repairs after placement and after the tree aim at the specification's stage margins
 (``repair_timing -setup_margin 100`` and ``60``). ``make final`` ran synthesis to the final
 GDS there. The clone was then brought forward to commit 0a8f997, which changes no stage
