@@ -14,8 +14,10 @@ SHELL := /bin/bash
 # build/ may be a link to a folder that a fresh machine lacks
 _ := $(shell mkdir -p "$$(readlink -m $(BUILD_DIR))")
 
+# Yosys keeps each source's path in src attributes and in the names of some nets, so the sources
+# are named relative to the checkout, which keeps the netlist the same wherever it is built.
 DESIGN_FILES  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-VERILOG_FILES ?= $(abspath $(DESIGN_FILES))
+VERILOG_FILES ?= $(DESIGN_FILES)
 
 # ORFS, run from here so that the SDC finds constraints/common.tcl, with its work folders in
 # the build folder
@@ -59,7 +61,7 @@ define stage
 endef
 
 .PHONY: all synth floorplan place model signoff function xprop ci ci-flow flow-targets early picture \
-	scan-flush scan-capture margins correlation final-targets FORCE
+	scan-flush scan-capture margins correlation final-targets hold-classes FORCE
 all: place
 
 $(BUILD)/keys/kit.key: FORCE
@@ -149,12 +151,22 @@ scan-capture: $(BUILD)/6_final.gds
 margins correlation final-targets: $(BUILD)/6_final.gds
 	BUILD_DIR=$(BUILD) $(OPENROAD) -no_init -exit flow/checks/$(subst -,_,$@).tcl 2>&1 | tee $(BUILD)/logs/$@.log | grep -E '^(target|FAIL|\[ERROR)'
 
+# Hold buffers by class after the tree, global route, each ECO round and the final stage
+HOLD_STAGES = 4_cts 5_1_grt 5_3_eco 5_4_eco 6_final
+hold-classes: $(BUILD)/6_final.gds
+	mkdir -p $(BUILD)/reports
+	for stage in $(HOLD_STAGES); do \
+		BUILD_DIR=$(BUILD) HOLD_STAGE=$$stage $(OPENROAD) -no_init -exit flow/hold_classes.tcl \
+			> $(BUILD)/logs/hold_classes_$$stage.log 2>&1 || exit 1; \
+		sed -n '/^hold buffers by class/,$$p' $(BUILD)/logs/hold_classes_$$stage.log; \
+	done | tee $(BUILD)/reports/hold_classes.txt
+
 # The whole flow to GDS from a clean build, the hand-off views, the own checks, then the full sign-off. Every part
 # runs even when an earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record
 # writes the run's figures to runs/signoff.csv, which later runs are compared with.
 signoff: final
 	status=0; \
-	for check in handoff $(OWN_CHECKS); do \
+	for check in handoff $(OWN_CHECKS) hold-classes; do \
 		$(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
 	done; \
 	signoff run signoff/hiz_unit.toml --out $(BUILD)/signoff -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \

@@ -13,14 +13,17 @@ set_wire_rc -clock -layer M5
 
 # Clock leaves
 # Gate copies are the LVT ICGx5, whose clock pin loads the tree no more than the RTL's RVT
-# ICGx1. A leaf takes at most 12 registers spanning 32 um. With 16 within 40 um the leaves met
-# the 60 ps clock slew limit at SS on the placement estimate but reached 79 ps at global route
-# (run r8c).
+# ICGx1. A leaf takes at most 12 registers spanning 20 um (width plus height). With 16 within
+# 40 um the leaves met the 60 ps clock slew limit at SS on the placement estimate but reached
+# 79 ps at global route (run r8c). With 32 um, the routed leaves of run r14 read under 36 ps at
+# TT up to 25 um and 38 to 58 ps beyond it, and a BUFx3 leaf spanning 30 um reached 65.6 ps in
+# a clean build of the same flow. The estimate, which puts every clock wire on M5, does not see
+# this, since the leaves are routed on M2 and M3.
 set leaf_gate [$db findMaster ICGx5_ASAP7_75t_L]
 set leaf_buffer [$db findMaster BUFx4f_ASAP7_75t_L]
 foreach clock {core_clk apb_clk} {
     set root_net [[$block findBTerm $clock] getNet]
-    set leaves [make_clock_leaves $root_net 12 32 $leaf_gate $leaf_buffer]
+    set leaves [make_clock_leaves $root_net 12 20 $leaf_gate $leaf_buffer]
     utl::info FLW 27 "$clock: $leaves clock leaves"
 }
 detailed_placement
@@ -128,11 +131,7 @@ foreach iterm $macro_pins {
 # Port budgets count from the registers' mean clock arrival, so the SDC is read again now that
 # the tree exists.
 set ::clock_tree_built 1
-utl::teeStringBegin
-read_sdc constraints/func.sdc
-set sdc_log [utl::teeStringEnd]
-source flow/checks/sdc.tcl
-set_propagated_clock [all_clocks]
+read_constraints
 
 # Scan order by leaf
 for {set chain 0} {$chain < 8} {incr chain} {
@@ -153,11 +152,12 @@ report_clock_leaves
 # Timing repair
 # Setup at SS and hold at FF in one pass, both corners loaded. The hold margin covers the gap
 # between estimated and extracted parasitics at FF, which was 6 ps after global route in run
-# r5. The setup margin is the specification's stage margin after the clock tree (60 ps, 6% of
-# the period). SLVT is freed again for setup, under the same 32% cap as after placement.
+# r5. The setup margin is 10 ps over the specification's stage margin after the clock tree
+# (60 ps, 6% of the period), since the margins check read 7.5 ps over it in run r14. SLVT is
+# freed again for setup, under the same 32% cap as after placement.
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_base
-if {[catch {repair_timing -setup -hold -setup_margin 60 -hold_margin 8 -repair_tns 50 -verbose} message]} {
+if {[catch {repair_timing -setup -hold -setup_margin 70 -hold_margin 8 -repair_tns 50 -verbose} message]} {
     puts "repair stopped: $message"
 }
 set_dont_use $dont_use

@@ -50,6 +50,7 @@ proc footprint {master} {
 foreach corner {slow fast} {
     read_spef -corner $corner $build/$eco_input.spef
 }
+read_constraints
 report_margins "before repair"
 
 # Cells and connections before the repair

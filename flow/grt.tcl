@@ -29,6 +29,7 @@ if {[catch {global_route -congestion_iterations 100 -congestion_report_file $con
 }
 
 estimate_parasitics -global_routing
+read_constraints
 report_margins "after global route"
 
 # Electrical repair
@@ -72,13 +73,14 @@ report_margins "after second route"
 # over the slew limit, on lane nets that it routed longer than the first route had, and
 # nothing repaired them before detailed routing. Electrical and setup repair run again here,
 # on the nets of this route, which is what detailed routing follows. The setup margin is
-# 30 ps, since r9's extracted setup read 29 ps below this route's estimate. The changes are
-# a few hundred cells, so the incremental route is short.
+# 40 ps, 10 ps over the specification's stage margin after global route, since r9's extracted
+# setup read 29 ps below this route's estimate and a clean build of r14's flow ended the stage
+# at +31.0 ps. The changes are a few hundred cells, so the incremental route is short.
 global_route -start_incremental
 repair_design
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_base
-repair_timing -setup -setup_margin 30 -repair_tns 0 -max_iterations 300 -verbose
+repair_timing -setup -setup_margin 40 -repair_tns 0 -max_iterations 300 -verbose
 set_dont_use $dont_use
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_final.rpt

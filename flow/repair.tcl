@@ -9,14 +9,14 @@ estimate_parasitics -placement
 repair_design
 
 # Setup
-# Setup is repaired at the slow corner, up to the specification's stage margin after
-# placement (100 ps, 10% of the period): with no margin the repair stopped at the first
-# positive slack (+9.9 ps in release 1.0). The fast corner is already loaded, but hold waits
+# Setup is repaired at the slow corner, up to 10 ps over the specification's stage margin
+# after placement (100 ps, 10% of the period). With no margin the repair stopped at the first
+# positive slack (+9.9 ps in release 1.0), and aimed at 100 ps it stopped at +100.8 ps (r14). The fast corner is already loaded, but hold waits
 # for the clock tree. SLVT is freed here only, for the cells on failing paths, and its share is
 # held to the specification's 32% of cells below.
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_base
-repair_timing -setup -setup_margin 100 -repair_tns 100
+repair_timing -setup -setup_margin 110 -repair_tns 100
 
 # Legal rows
 detailed_placement

@@ -161,9 +161,24 @@ foreach kind {signal clock} {
 }
 
 # Constraints
-# The flow times the test pins instead of holding them (see constraints/func.sdc).
+# The flow times the test pins instead of holding them (see constraints/func.sdc). Once the
+# tree is built, the SDC takes as its port reference the register nearest the clock's mean
+# arrival, as timed when it is read, so a stage reads it again once its parasitics are in
+# place. In run r14 the margins check read it before them and chose a reference that put its
+# clock-tree margin 6.8 ps under the tree stage's own.
 set ::free_test_pins 1
-utl::teeStringBegin
-read_sdc constraints/func.sdc
-set sdc_log [utl::teeStringEnd]
-source flow/checks/sdc.tcl
+proc read_constraints {} {
+    utl::teeStringBegin
+    read_sdc constraints/func.sdc
+    set ::sdc_log [utl::teeStringEnd]
+    uplevel #0 {source flow/checks/sdc.tcl}
+    if {[info exists ::clock_tree_built]} {
+        set_propagated_clock [all_clocks]
+    }
+}
+read_constraints
+
+# Slew room
+# The repairs aim at 300 ps, so that the kit's 320 ps limit, which sign-off reads on extracted
+# parasitics, keeps 20 ps of room. Run r14 signed off with its worst pin at 317.4 ps.
+set_max_transition 300 [current_design]

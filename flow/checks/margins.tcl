@@ -66,8 +66,8 @@ switch $stage {
             eval $command
         }
         close $cts_file
-        set_propagated_clock [all_clocks]
         estimate_parasitics -placement
+        read_constraints
         set parasitics "placement estimate, propagated clocks"
     }
     global_route {
@@ -76,8 +76,8 @@ switch $stage {
         if {![grt::have_routes]} {
             utl::error FLW 61 "$database holds no global route guides"
         }
-        set_propagated_clock [all_clocks]
         estimate_parasitics -global_routing
+        read_constraints
         set parasitics "global route guides from the database, propagated clocks"
     }
 }
