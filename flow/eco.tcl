@@ -53,6 +53,39 @@ foreach corner {slow fast} {
 read_constraints
 report_margins "before repair"
 
+# Macro inputs on the estimate
+# The hold of the SRAM inputs is sized below on the placement estimate, which can time the
+# buffers that this round adds. Each input's extracted hold slack less its estimated one is
+# kept here, before anything changes, and added to the estimate there.
+proc macro_inputs {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+                lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    return $pins
+}
+set macro_offsets {}
+foreach pin [macro_inputs] {
+    dict set macro_offsets [get_full_name $pin] [get_property $pin slack_min]
+}
+estimate_parasitics -placement
+dict for {name slack} $macro_offsets {
+    set estimate [get_property [get_pins $name] slack_min]
+    set timed [expr {[string is double -strict $slack] && [string is double -strict $estimate]}]
+    dict set macro_offsets $name [expr {$timed ? $slack - $estimate : 0.0}]
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/$eco_input.spef
+}
+
 # Cells and connections before the repair
 set cells_before {}
 foreach inst [$block getInsts] {
@@ -145,44 +178,59 @@ foreach net $port_nets {
 # Hold at macro inputs
 # The repair above leaves the SRAM inputs alone. Their hold misses come from the macro clock
 # pins, which hang on the tree up to 80 ps after the lane registers that launch the write
-# data. Each pin under 20 ps of hold slack gets a chain of BUFx2 right in front of it, sized
-# from its extracted slack at 12 ps a buffer at FF to reach that 20 ps, while its setup slack
-# at SS keeps 30 ps a buffer. The count is not taken from the timing of the new nets, which
-# have no parasitics until they are routed: in run r10 that estimate put four pins at +1 ps
-# that read -9 to -21 ps once routed, and the margin covers an error of that size.
+# data. Each input under 20 ps of hold slack gets a chain of BUFx2 next to the cell that
+# drives it, so that the last buffer, and no longer the driver, carries the wire to the macro
+# pin. The chain is sized on the placement estimate plus the input's offset to extraction
+# from before the round, buffer by buffer, as long as setup at SS keeps 40 ps. Release 1.0
+# counted 12 ps a buffer from the slack after the electrical repair, whose new nets have no
+# parasitics: in run r14 bank 2's wd_in[87] got three buffers and read -12.1 ps once routed,
+# since a wire buffer and the chain had sped up its driver by 40 ps. The extracted parasitics
+# are read back afterwards.
 set macro_buffer_cell [lindex $hold_buffers 0]
-set buffer_delay 12.0
 set macro_hold_margin 20.0
+set macro_setup_floor 40.0
+set macro_chain_limit 8
+estimate_parasitics -placement
 set macro_pins {}
-foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-        -slack_max [expr {$macro_hold_margin * 1e-12}]] {
-    set pin [$path_end pin]
-    if {[$pin is_top_level_port] || ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-        continue
-    }
-    set name [get_full_name $pin]
-    set slack [sta::format_time [$path_end slack] 3]
-    if {![dict exists $macro_pins $name] || $slack < [dict get $macro_pins $name]} {
-        dict set macro_pins $name $slack
+dict for {name offset} $macro_offsets {
+    set slack [get_property [get_pins $name] slack_min]
+    if {[string is double -strict $slack] && $slack + $offset < $macro_hold_margin} {
+        dict set macro_pins $name $offset
     }
 }
 set macro_hold_buffers 0
-dict for {name slack} $macro_pins {
-    set count [expr {int(ceil(($macro_hold_margin - $slack) / $buffer_delay))}]
+set macro_short {}
+dict for {name offset} $macro_pins {
     set pin [get_pins $name]
-    if {[get_property $pin slack_max] < 30.0 * $count} {
-        utl::warn FLW 71 "no room for $count hold buffers at $name (hold $slack ps)"
+    set start [expr {[get_property $pin slack_min] + $offset}]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        utl::warn FLW 73 [format "no single driver for %s (hold %.1f ps)" $name $start]
+        lappend macro_short $name
         continue
     }
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> x y
-    for {set index 0} {$index < $count} {incr index} {
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] -> x y
+    set chain 0
+    while {[get_property $pin slack_min] + $offset < $macro_hold_margin} {
+        if {$chain == $macro_chain_limit || [get_property $pin slack_max] < $macro_setup_floor} {
+            utl::warn FLW 71 [format "%s short of the hold target after %d buffers (%.1f ps)" \
+                $name $chain [expr {[get_property $pin slack_min] + $offset}]]
+            lappend macro_short $name
+            break
+        }
         insert_buffer -buffer_cell $macro_buffer_cell -load_pins [list $pin] \
             -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
             -buffer_name macro_hold$macro_hold_buffers -net_name macro_hold_net$macro_hold_buffers
         incr macro_hold_buffers
+        incr chain
     }
+    puts [format "macro hold: %s from %.1f ps (offset %+.1f), %d buffers, %.1f ps" $name $start $offset $chain \
+        [expr {[get_property $pin slack_min] + $offset}]]
 }
-utl::info FLW 70 "$macro_hold_buffers hold buffers at [dict size $macro_pins] macro inputs"
+utl::info FLW 70 "$macro_hold_buffers hold buffers at [dict size $macro_pins] macro inputs, [llength $macro_short] short"
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/$eco_input.spef
+}
 report_margins "after macro hold"
 
 # Hold buffers on port nets
@@ -223,8 +271,10 @@ if {$slvt_share > 32.0} {
 # New and resized cells are legalized around the others, which are locked in place meanwhile.
 set changed_cells {}
 set locked {}
+set places {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    dict set places $name [$inst getLocation]
     if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [footprint [$inst getMaster]]} {
         lappend changed_cells $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
@@ -238,6 +288,24 @@ foreach inst $locked {
 }
 check_placement
 utl::info FLW 62 "[llength $changed_cells] new or resized cells"
+
+# Cells that the legalization moved, new and resized ones apart from the rest
+set moved_report [open $build/reports/${eco_output}_moved.txt w]
+set moved {changed 0 untouched 0}
+set changed_names {}
+foreach inst $changed_cells {
+    dict set changed_names [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getLocation] ne [dict get $places $name]} {
+        set kind [expr {[dict exists $changed_names $name] ? "changed" : "untouched"}]
+        dict incr moved $kind
+        puts $moved_report "$kind $name [[$inst getMaster] getName] [dict get $places $name] -> [$inst getLocation]"
+    }
+}
+close $moved_report
+utl::info FLW 75 "legalization moved [dict get $moved changed] new or resized cells and [dict get $moved untouched] others"
 
 # Changed nets
 # A net is routed again when its pins changed or one of its cells was added or resized.
@@ -265,9 +333,82 @@ foreach name [dict keys $changed_nets] {
 utl::info FLW 63 "[dict size $changed_nets] nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/${eco_output}_congestion.rpt
 
+# Wires that end on a pin at a window edge
+# The detailed router works in windows of 7 global-routing cells, which the iterations
+# offset by 0 to 6 cells. Where a routed wire ends exactly on a window edge on top of one of
+# its net's pins, the incremental route finds that pin in the window beside it, where the
+# pin may have no access point, and stops with DRT-1231. The three pins that stopped run
+# r13's ECO were all of this kind: SE and SI pins of scan flops, whose M2 crosses a window
+# edge, reached by an M2 wire that the first route had cut at that edge. Such nets are
+# routed again from their guides.
+set grid_x [[$block getGCellGrid] getGridX]
+set grid_y [[$block getGCellGrid] getGridY]
+set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set window [expr {7 * $gcell}]
+proc on_window_edge {value origin} {
+    for {set offset 0} {$offset < 7} {incr offset} {
+        if {($value - $origin + $offset * $::gcell) % $::window == 0} {
+            return 1
+        }
+    }
+    return 0
+}
+set edge_nets {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [dict exists $changed_nets [$net getName]]} {
+        continue
+    }
+    set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    set found 0
+    while {!$found && [$paths getNextPath $path]} {
+        while {!$found && [$paths getNextShape $shape]} {
+            set box [$shape cget -shape]
+            if {[$box isVia]} {
+                continue
+            }
+            set x0 [$box xMin]
+            set y0 [$box yMin]
+            set x1 [$box xMax]
+            set y1 [$box yMax]
+            if {[[$box getTechLayer] getDirection] eq "HORIZONTAL"} {
+                set half [expr {($y1 - $y0) / 2}]
+                set ends [list [list [expr {$x0 + $half}] [expr {$y0 + $half}] x] [list [expr {$x1 - $half}] [expr {$y0 + $half}] x]]
+            } else {
+                set half [expr {($x1 - $x0) / 2}]
+                set ends [list [list [expr {$x0 + $half}] [expr {$y0 + $half}] y] [list [expr {$x0 + $half}] [expr {$y1 - $half}] y]]
+            }
+            foreach end $ends {
+                lassign $end x y axis
+                set edge [expr {$axis eq "x" ? [on_window_edge $x [lindex $grid_x 0]] : [on_window_edge $y [lindex $grid_y 0]]}]
+                if {!$edge} {
+                    continue
+                }
+                foreach pin $pins {
+                    if {$x >= [$pin xMin] && $x <= [$pin xMax] && $y >= [$pin yMin] && $y <= [$pin yMax]} {
+                        set found 1
+                    }
+                }
+            }
+        }
+    }
+    if {$found} {
+        lappend edge_nets [$net getName]
+        odb::dbWire_destroy $wire
+    }
+}
+set edge_report [open $build/reports/${eco_output}_window_edge_nets.txt w]
+puts $edge_report [join $edge_nets \n]
+close $edge_report
+utl::info FLW 74 "[llength $edge_nets] nets with a wire ending on a pin at a window edge routed again"
+
 # Detailed route
-# The router can stop with DRT-1231 (a pin without an access point) on nets that no change
-# touched. Their wires are removed as well and the route is run again, at most three times.
+# Should the router still stop with DRT-1231, the net on that pin loses its wires as well and
+# the route is run again, at most three times, each retry reported.
 set_thread_count 8
 set drc_report $build/reports/${eco_output}_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
@@ -292,7 +433,7 @@ for {set attempt 1} {1} {incr attempt} {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        utl::info FLW 65 "routing [$net getName] again for $pin"
+        utl::warn FLW 65 "DRT-1231 on $pin, routing [$net getName] again"
     }
 }
 set_thread_count 4

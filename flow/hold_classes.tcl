@@ -16,11 +16,11 @@ read_db $::env(BUILD_DIR)/$::env(HOLD_STAGE).odb
 set block [ord::get_db_block]
 
 proc is_hold_buffer {inst} {
-    return [regexp {^(hold|macro_hold)[0-9]+$} [$inst getName]]
+    return [regexp {(^|/)(hold|macro_hold)[0-9]+$} [$inst getName]]
 }
 
 proc is_port_buffer {inst} {
-    return [regexp {^(input|output)[0-9]+$} [$inst getName]]
+    return [regexp {(^|/)(input|output)[0-9]+$} [$inst getName]]
 }
 
 proc single_output {inst} {
