@@ -157,6 +157,7 @@ report_clock_leaves
 # freed again for setup, under the same 32% cap as after placement.
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_base
+unset_dont_use [get_lib_cells $hold_repair_buffer]
 if {[catch {repair_timing -setup -hold -setup_margin 70 -hold_margin 8 -repair_tns 50 -verbose} message]} {
     puts "repair stopped: $message"
 }

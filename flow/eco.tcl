@@ -167,9 +167,11 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -en
 set held_nets [lsort -unique $held_nets]
 utl::info FLW 60 "[llength $held_nets] nets on hold paths into macro pins held from repair"
 set_dont_touch $held_nets
+unset_dont_use [get_lib_cells $hold_repair_buffer]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1 -verbose} message]} {
     puts "hold repair stopped: $message"
 }
+set_dont_use $dont_use
 unset_dont_touch $held_nets
 foreach net $port_nets {
     $net setDoNotTouch 0

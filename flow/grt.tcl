@@ -49,6 +49,7 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_base
 repair_timing -setup -setup_margin 20 -repair_tns 0 -max_iterations 200 -verbose
 # Reaching the buffer cap stops the repair with RSZ-0060, and what is left stays in the reports.
+unset_dont_use [get_lib_cells $hold_repair_buffer]
 if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 3 -verbose} message]} {
     puts "hold repair stopped: $message"
 }

@@ -71,6 +71,10 @@ foreach name [lib_cell_names BUFx*_ASAP7_75t_$vt_tag] {
     }
 }
 set hold_buffers $kit(HOLD_BUF_CELL)
+# The hold repairs may use the RVT BUFx2, which the kit allows and the list above bars. The
+# repair takes the slowest buffer it may use, and at FF the RVT BUFx2 is slower than any LVT
+# buffer, so a chain needs fewer cells.
+set hold_repair_buffer BUFx2_ASAP7_75t_R
 set tie_cells [list [lindex $kit(TIEHI_CELL_AND_PORT) 0] [lindex $kit(TIELO_CELL_AND_PORT) 0]]
 set fillers [lsearch -all -inline $kit(FILL_CELLS) *_$vt_tag]
 set tap_cell $kit(TAP_CELL_NAME)
