@@ -61,7 +61,7 @@ define stage
 endef
 
 .PHONY: all synth floorplan place model signoff function xprop ci ci-flow flow-targets early picture \
-	scan-flush scan-capture margins correlation final-targets hold-classes FORCE
+	scan-flush scan-capture margins correlation final-targets hold-classes reset-skew FORCE
 all: place
 
 $(BUILD)/keys/kit.key: FORCE
@@ -139,7 +139,7 @@ model:
 
 # Own checks on the final layout
 # Each covers a target that the sign-off command does not measure.
-OWN_CHECKS = scan-flush scan-capture margins correlation final-targets xprop
+OWN_CHECKS = scan-flush scan-capture margins correlation final-targets xprop reset-skew
 
 scan-flush: $(BUILD)/6_final.gds
 	BUILD_DIR=$(BUILD) bash tests/scan/run.sh $(BUILD)/6_final.odb 2>&1 | tee $(BUILD)/logs/scan_flush.log
@@ -182,6 +182,10 @@ function:
 # Four-state reset check of the RTL in Icarus
 xprop:
 	BUILD_DIR=$(BUILD) bash tests/xprop/run.sh
+
+# Port reset synchronizers released a cycle apart from the core's, on the RTL in Verilator
+reset-skew:
+	BUILD_DIR=$(BUILD) bash tests/reset_skew/run.sh
 
 ci: function xprop ci-flow
 

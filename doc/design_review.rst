@@ -219,8 +219,11 @@ the run table.
        stages, and ready_q must keep its reset to 0.
      - signoff run with design and bench (the 12 testbench runs pass,
        throughput 100%, latency 9), make xprop (passes). These runs release
-       all five synchronizers on one edge, so the skewed release has no
-       committed test. It was checked in a copy of the xprop testbench that
-       held one first stage low for one more cycle, in all eight cases, with
-       no cycle in which a port and its internal transfer differed in 200
-       cycles. The crossings check passed on the release 1.0 database.
+       all five synchronizers on one edge. The skewed release is run by
+       ``make reset-skew`` (``tests/reset_skew/run.sh``), which builds the
+       testbench with each port synchronizer held to release one edge before
+       and one edge after u_core_reset, with a tile open, 64 quads waiting and
+       a tile_in beat offered through the release. All eight releases show
+       the ports of an unskewed release for 16 cycles and lose no quad. A
+       release two edges late (``+late_edges=2``) fails it. The crossings
+       check passed on the release 1.0 database.

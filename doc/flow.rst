@@ -7,6 +7,14 @@ asap7 platform, and every later stage is one of our own OpenROAD scripts in
 under ``build/hiz_unit``. The Makefile runs a stage again only when the
 content of its inputs changes.
 
+Every stage runs at eight threads (four in the ECO's repairs) and repeats
+exactly from the same input: two runs of the global route stage from r14's
+tree database agreed at every command, down to the placement of each cell
+and the route guides. Synthesis is given the sources by their paths in the
+checkout, because Yosys writes those paths into src attributes and into the
+names of some nets, and a checkout at another path gave a netlist with
+other names. Two syntheses from two paths now give the same netlist.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 22 60
@@ -23,20 +31,21 @@ content of its inputs changes.
    * - place, scan, repair
      - ``3_1`` to ``3_3``
      - global placement, chains stitched by location, repair at SS up to
-       the 100 ps stage margin, legal rows
+       110 ps (the 100 ps stage margin and 10 ps of room), legal rows
    * - cts
      - ``4_cts.odb``
      - clock gate copies, clock tree, leaf balancing, setup repair up to
-       the 60 ps stage margin and hold repair
+       70 ps (the 60 ps stage margin and 10 ps of room) and hold repair
    * - grt, drt
      - ``5_1_grt.odb``, ``5_2_route.odb``
-     - global route with repair, a second global route with repair, detailed
-       route
+     - global route with repair, a second global route with setup repair up
+       to 40 ps (the 30 ps stage margin and 10 ps of room), detailed route
    * - eco, eco2
      - ``5_3_eco.odb``, ``5_4_eco.odb``
      - setup, hold and electrical repair on extracted parasitics, incremental
-       routing, extraction again; the second round starts from the first
-       round's database and mends what its estimate of new nets missed
+       routing, extraction again. The second round starts from the first
+       round's database and repairs whatever the first left, which should be
+       nothing
    * - final
      - ``6_final.*``
      - fill, extraction, reports, GDS
@@ -78,10 +87,13 @@ The SRAM macros have one typical view, which is read into both corners.
        cells, ``BUFx2`` to ``BUFx24`` with the ``f`` variants
      - one Vt for the whole tree, so the tree's corners track each other
    * - hold buffer
-     - the kit's ``BUFx2_ASAP7_75t_L``
-     - the kit's choice. Hold repair picks its buffers from what don't-use
-       leaves, which is LVT only. All 13,121 hold buffers of r8's final netlist
-       are BUFx2_ASAP7_75t_L
+     - ``BUFx2_ASAP7_75t_R``, freed from the don't-use list for the hold
+       repairs alone. The SRAM input chains of the ECO keep the kit's
+       ``BUFx2_ASAP7_75t_L``, whose delay their sizing was measured with
+     - hold repair takes the slowest buffer that it may use, and at FF the
+       RVT BUFx2 is slower than any LVT buffer. In the tree stage of a trial
+       it cut the hold buffers from 4,655 to 3,895 (input ports 2,334 to
+       1,843)
    * - tie cells
      - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``, one for each load
      - the kit's, placed beside their loads
@@ -99,6 +111,15 @@ The SRAM macros have one typical view, which is read into both corners.
    * - per-layer RC
      - the table below
      - measured on our own routing with the kit's extraction rules
+   * - slew
+     - ``set_max_transition 300`` on the design in every stage
+     - the repairs keep 20 ps under the kit's 320 ps, which sign-off reads on
+       extracted parasitics. r14 signed off with its worst pin at 317.4 ps
+   * - constraints
+     - ``constraints/func.sdc``, read again after every new estimate or
+       extraction once the tree exists
+     - the SDC's port budgets count from the register nearest its clock's
+       mean arrival, as timed when the file is read
 
 Per-layer RC
 ~~~~~~~~~~~~

@@ -550,13 +550,13 @@ queue entry sits near the lane and bank that use it, so the 512 registers
 behind one gate cover most of the core, and the tree under a single gate
 left up to 250 ps between its own registers (run r6). The clock tree stage
 therefore splits the registers of each gate into groups of at most 12 that
-span at most 32 um (width plus height), gives every group its own copy of
+span at most 20 um (width plus height), gives every group its own copy of
 the gate at the centre of the group, and buffers the enables out to the
 copies. The copies are the LVT ICGx5 rather than the RVT ICGx1 that the RTL
 instantiates. Both load the clock with 2.4 fF, and the ICGx5 drives a full
 group within the clock slew limit at SS. The 21 gates of the RTL become
-1,170 copies, and each copy drives its registers directly, with no buffer
-below it.
+about 1,230 copies, and each copy drives its registers directly, with no
+buffer below it.
 
 Clock plan
 ----------
@@ -570,7 +570,7 @@ delay chains. For core_clk the sequence is:
    drivers as its only sinks;
 #. a cluster buffer (BUFx12) for every six leaf drivers within 40 um;
 #. a leaf driver for every group of at most 12 registers spanning at most
-   32 um: the group's copy of its clock gate, or a leaf buffer (BUFx2 to
+   20 um: the group's copy of its clock gate, or a leaf buffer (BUFx2 to
    BUFx4f) for registers that the RTL clocks straight from the pin;
 #. the registers.
 
@@ -639,19 +639,28 @@ Leaf size
 ~~~~~~~~~
 
 The clock pin slew limit is 60 ps at every register and SRAM clock pin. The
-sign-off clocks check reads it at TT, and we build to it at SS, where slews
-are longest. An SDFHx1 clock pin loads 0.5 fF, so 12 of them come to 6 fF.
-A group that spans 32 um needs about 50 um of wire, which is 11 fF at
-0.23 fF/um, so a leaf driver sees about 17 fF. At SS an ICGx5 drives that
-with about 45 ps of slew, which leaves 15 ps for the routed wire. With 16
-registers within 40 um (22 fF) the estimate gave 60 ps and the global route
-79 ps, so the margin is needed. The 9,446 core_clk registers then need at
-least 790 leaves, and the span limit and the gate boundaries make it 1,323
-(1,170 gate copies and 153 leaf buffers).
+sign-off clocks check reads it at TT, and we build to 54 ps at TT so that a
+repeat of the flow keeps room. An SDFHx1 clock pin loads 0.5 fF, so 12 of
+them come to 6 fF. The leaf nets reach their pins on M2 and M3, whose
+resistance makes the far end of a long leaf slow whatever drives it, so the
+span decides the slew more than the driver does. On the routed leaves of run
+r14, which spanned up to 32 um, every leaf up to 25 um read under 35 ps at
+TT. Most of the 50 leaves beyond 25 um read 14 to 29 ps, but the four
+slowest read 35.7 to 58.3 ps, and a BUFx3 leaf spanning 30 um read 65.6 ps
+in a clean build of the same flow. The tree stage's
+estimate, which puts every clock wire on M5, did not see this. A leaf
+therefore spans at most 20 um, which costs about 140 leaves more (1,393 in a
+trial of commit ca6db5a against 1,252 in r14).
 
-A leaf buffer is quicker than a gate copy with the same load, so a buffered
-leaf that arrives more than 5 ps before the leaves' median takes the next
-smaller buffer, down to BUFx2, as long as its slew stays under 55 ps.
+The leaf driver is the group's copy of its clock gate (ICGx5) or, for
+registers that the RTL clocks straight from the pin, a BUFx4f. A leaf buffer
+is quicker than a gate copy with the same load, so a buffered leaf that
+arrives more than 5 ps before the leaves' median takes the next smaller
+buffer, down to BUFx2, as long as its estimated slew at SS stays under 55
+ps. Gate copies keep the ICGx5. Matching them the same way, down to ICGx2,
+was tried and gave nothing: the smaller gates load the tree less, so the
+early leaves came earlier still (the spread went from 270.8 to 312.5 ps to
+266.0 to 312.5 ps), and the tree stage added 139 more hold buffers.
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~

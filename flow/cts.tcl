@@ -188,6 +188,7 @@ write_db $build/4_cts.odb
 
 # Reports
 estimate_parasitics -placement
+read_constraints
 file mkdir $build/reports
 utl::teeFileBegin $build/reports/4_cts.txt
 foreach {corner side} {slow max fast min} {

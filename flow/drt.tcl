@@ -42,6 +42,7 @@ extract_parasitics -ext_model_file $kit(RCX_RULES)
 write_spef $build/5_2_route.spef
 read_spef -corner slow $build/5_2_route.spef
 read_spef -corner fast $build/5_2_route.spef
+read_constraints
 
 utl::teeFileBegin $build/reports/5_2_route.txt
 foreach {corner side} {slow max fast min} {

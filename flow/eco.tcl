@@ -57,6 +57,14 @@ report_margins "before repair"
 # The hold of the SRAM inputs is sized below on the placement estimate, which can time the
 # buffers that this round adds. Each input's extracted hold slack less its estimated one is
 # kept here, before anything changes, and added to the estimate there.
+proc fast_hold {pin} {
+    set paths [find_timing_paths -to $pin -path_delay min -corner fast -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+        return INF
+    }
+    return [sta::format_time [[lindex $paths 0] slack] 3]
+}
+
 proc macro_inputs {} {
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -74,12 +82,13 @@ proc macro_inputs {} {
 }
 set macro_offsets {}
 foreach pin [macro_inputs] {
-    dict set macro_offsets [get_full_name $pin] [get_property $pin slack_min]
+    dict set macro_offsets [get_full_name $pin] [fast_hold $pin]
 }
 estimate_parasitics -placement
 dict for {name slack} $macro_offsets {
-    set estimate [get_property [get_pins $name] slack_min]
+    set estimate [fast_hold [get_pins $name]]
     set timed [expr {[string is double -strict $slack] && [string is double -strict $estimate]}]
+    set timed [expr {$timed && abs($slack) < 1e6 && abs($estimate) < 1e6}]
     dict set macro_offsets $name [expr {$timed ? $slack - $estimate : 0.0}]
 }
 foreach corner {slow fast} {
@@ -180,7 +189,7 @@ foreach net $port_nets {
 # Hold at macro inputs
 # The repair above leaves the SRAM inputs alone. Their hold misses come from the macro clock
 # pins, which hang on the tree up to 80 ps after the lane registers that launch the write
-# data. Each input under 20 ps of hold slack gets a chain of BUFx2 next to the cell that
+# data. Each input under 20 ps of hold slack at FF gets a chain of BUFx2 next to the cell that
 # drives it, so that the last buffer, and no longer the driver, carries the wire to the macro
 # pin. The chain is sized on the placement estimate plus the input's offset to extraction
 # from before the round, buffer by buffer, as long as setup at SS keeps 40 ps. Release 1.0
@@ -195,8 +204,8 @@ set macro_chain_limit 8
 estimate_parasitics -placement
 set macro_pins {}
 dict for {name offset} $macro_offsets {
-    set slack [get_property [get_pins $name] slack_min]
-    if {[string is double -strict $slack] && $slack + $offset < $macro_hold_margin} {
+    set slack [fast_hold [get_pins $name]]
+    if {[string is double -strict $slack] && abs($slack) < 1e6 && $slack + $offset < $macro_hold_margin} {
         dict set macro_pins $name $offset
     }
 }
@@ -204,7 +213,7 @@ set macro_hold_buffers 0
 set macro_short {}
 dict for {name offset} $macro_pins {
     set pin [get_pins $name]
-    set start [expr {[get_property $pin slack_min] + $offset}]
+    set start [expr {[fast_hold $pin] + $offset}]
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {[llength $driver] != 1} {
         utl::warn FLW 73 [format "no single driver for %s (hold %.1f ps)" $name $start]
@@ -213,10 +222,10 @@ dict for {name offset} $macro_pins {
     }
     lassign [[sta::sta_to_db_pin $driver] getAvgXY] -> x y
     set chain 0
-    while {[get_property $pin slack_min] + $offset < $macro_hold_margin} {
+    while {[fast_hold $pin] + $offset < $macro_hold_margin} {
         if {$chain == $macro_chain_limit || [get_property $pin slack_max] < $macro_setup_floor} {
             utl::warn FLW 71 [format "%s short of the hold target after %d buffers (%.1f ps)" \
-                $name $chain [expr {[get_property $pin slack_min] + $offset}]]
+                $name $chain [expr {[fast_hold $pin] + $offset}]]
             lappend macro_short $name
             break
         }
@@ -227,7 +236,7 @@ dict for {name offset} $macro_pins {
         incr chain
     }
     puts [format "macro hold: %s from %.1f ps (offset %+.1f), %d buffers, %.1f ps" $name $start $offset $chain \
-        [expr {[get_property $pin slack_min] + $offset}]]
+        [expr {[fast_hold $pin] + $offset}]]
 }
 utl::info FLW 70 "$macro_hold_buffers hold buffers at [dict size $macro_pins] macro inputs, [llength $macro_short] short"
 foreach corner {slow fast} {
@@ -456,6 +465,7 @@ write_spef $build/$eco_output.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/$eco_output.spef
 }
+read_constraints
 report_margins "after route"
 
 utl::teeFileBegin $build/reports/$eco_output.txt

@@ -25,6 +25,7 @@ extract_parasitics -ext_model_file $kit(RCX_RULES)
 write_spef $build/6_final.spef
 read_spef -corner slow $build/6_final.spef
 read_spef -corner fast $build/6_final.spef
+read_constraints
 
 # Reports
 utl::teeFileBegin $build/reports/6_final.txt

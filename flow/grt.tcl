@@ -44,6 +44,7 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_congest
 # iterations on the worst paths, and hold is capped at 2% more buffers. SLVT is freed for setup
 # under the 32% cap.
 estimate_parasitics -global_routing
+read_constraints
 report_margins "before repair"
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_base
@@ -67,6 +68,7 @@ if {[catch {global_route -congestion_iterations 100 -congestion_report_file $bui
     utl::error FLW 32 "global route after repair failed: $message"
 }
 estimate_parasitics -global_routing
+read_constraints
 report_margins "after second route"
 
 # Repair on the final global route
@@ -82,10 +84,18 @@ repair_design
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_base
 repair_timing -setup -setup_margin 40 -repair_tns 0 -max_iterations 300 -verbose
+# The second route moves clock wires as well, and in a trial it left 350 ps of hold misses
+# (worst -37.1 ps on a shift path) that the first hold repair had not seen. They are repaired
+# here, so that the ECO starts from a global route that meets hold on its estimate.
+unset_dont_use [get_lib_cells $hold_repair_buffer]
+if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 1 -verbose} message]} {
+    puts "hold repair stopped: $message"
+}
 set_dont_use $dont_use
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_final.rpt
 estimate_parasitics -global_routing
+read_constraints
 report_margins "after repair"
 
 # Antennas
@@ -116,6 +126,7 @@ write_db $build/5_1_grt.odb
 
 # Reports
 estimate_parasitics -global_routing
+read_constraints
 utl::teeFileBegin $build/reports/5_1_grt.txt
 foreach {corner side} {slow max fast min} {
     set scene [sta::find_scene $corner]

@@ -167,9 +167,11 @@ foreach kind {signal clock} {
 # Constraints
 # The flow times the test pins instead of holding them (see constraints/func.sdc). Once the
 # tree is built, the SDC takes as its port reference the register nearest the clock's mean
-# arrival, as timed when it is read, so a stage reads it again once its parasitics are in
-# place. In run r14 the margins check read it before them and chose a reference that put its
-# clock-tree margin 6.8 ps under the tree stage's own.
+# arrival, as timed when it is read, so a stage reads it again after every new estimate or
+# extraction. In run r14 the margins check read it before the estimate and chose a reference
+# that put its clock-tree margin 6.8 ps under the tree stage's own. In a trial of the global
+# route stage that read it only after its first route, the reference register's clock moved
+# with the second route, and every tile_in_data input lost 30 ps of hold slack.
 set ::free_test_pins 1
 proc read_constraints {} {
     utl::teeStringBegin

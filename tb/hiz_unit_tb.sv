@@ -224,6 +224,7 @@ module hiz_unit_tb;
   bit reload_taken;
   bit reload_junk;
   bit junk_enable;
+  bit junk_steady;
   int framing_early_beat;
   bit framing_drop_last;
 
@@ -910,7 +911,7 @@ module hiz_unit_tb;
       if (framing_drop_last && index == RELOAD_BEATS - 1)
         tile_in_last = 0;
       tile_in_valid = 1;
-    end else if (junk_enable && model.reload_images.size() == 0 && $urandom % 8 == 0) begin
+    end else if (junk_enable && model.reload_images.size() == 0 && (junk_steady || $urandom % 8 == 0)) begin
       tile_in_valid = 1;
       tile_in_data = {8{$urandom}};
       tile_in_last = 1'($urandom);
@@ -2562,6 +2563,212 @@ module hiz_unit_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Port reset skew
+  // Built only by tests/reset_skew/run.sh, since holding a synchronizer's
+  // first stage reaches inside the design, which the sign-off bench may not.
+
+`ifdef PORT_RESET_SKEW
+  localparam int SKEW_WINDOW = 16;
+  localparam int SKEW_DRAIN = 3000;
+  localparam string SKEW_TOP = "hiz_unit_tb.dut";
+
+  bit skew_watch;
+  string port_names[4] = '{"quad_in_ready", "res_out_valid", "tile_out_valid", "tile_in_ready"};
+
+  // no gated output rises while core_rst_n is low
+  always @(posedge quad_in_ready or posedge res_out_valid or posedge tile_out_valid or posedge tile_in_ready) begin
+    if (skew_watch && !core_rst_n)
+      fail($sformatf("a gated output rose while core_rst_n was low (quad_in_ready %b, res_out_valid %b, tile_out_valid %b, tile_in_ready %b)",
+                     quad_in_ready, res_out_valid, tile_out_valid, tile_in_ready));
+  end
+
+  function automatic bit [3:0] port_levels();
+    return {tile_in_ready, tile_out_valid, res_out_valid, quad_in_ready};
+  endfunction
+
+  function automatic string skew_name(int port, int shift);
+    if (shift == 0)
+      return "unskewed release";
+    return $sformatf("gen_port_reset[%0d] %0d edge%s %s", port, (shift < 0) ? -shift : shift,
+                     (shift == 1 || shift == -1) ? string'("") : string'("s"), (shift < 0) ? string'("early") : string'("late"));
+  endfunction
+
+  // first cycle after the release in which each gated output is high
+  function automatic string first_high(bit [4 * SKEW_WINDOW - 1:0] trace);
+    string text;
+    text = "";
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 4; p++) begin
+      int first;
+      first = -1;
+      /*verilator unroll_disable*/
+      for (int i = SKEW_WINDOW - 1; i >= 0; i--)
+        if (trace[4 * i + p])
+          first = i;
+      text = {text, $sformatf("%s%s %s", (p == 0) ? string'("") : string'(", "), port_names[p],
+                              (first < 0) ? string'("low") : $sformatf("from cycle %0d", first))};
+    end
+    return text;
+  endfunction
+
+  // One core reset in mid-traffic, released with gen_port_reset[port] shift
+  // core_clk edges apart from u_core_reset. A tile open and quads wait on
+  // quad_in through the reset, and tile_in offers a beat in every cycle in
+  // which no reload is expected. Over the first cycles after the release the
+  // gated outputs are recorded in trace and, with compare set, must equal
+  // expected, which an unskewed release recorded with the same traffic.
+  task automatic skewed_core_reset(int port, int shift, bit resume, bit compare, bit [4 * SKEW_WINDOW - 1:0] expected,
+                                   output bit [4 * SKEW_WINDOW - 1:0] trace, output int taken, output int results);
+    string target;
+    string core;
+    int results_before;
+    int edges;
+    int guard;
+
+    // mid-traffic
+    reset_traffic(40 + $urandom % 40, 0);
+    cycles(30 + $urandom % 50);
+
+    // The source is reset with the core, so the item on quad_in is dropped
+    // too and the open is the first transfer after the release.
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    off_edge();
+    core_rst_n = 0;
+    #1;
+    quad_queue.delete();
+    quad_in_valid = 0;
+    quad_idle = 0;
+    open_tile(16'd0, resume);
+    push_layer(0, 0, 8, 4, D_0_5, 0, 0);
+    push_layer(0, 4, 8, 4, D_0_9, 32'h0010_0000, 1);
+    #(reset_length(0.0) - 1.0);
+
+    // release
+    target = $sformatf("%s.gen_port_reset[%0d].u_reset", SKEW_TOP, port);
+    core = {SKEW_TOP, ".u_core_reset"};
+    reset_skew_pkg::rise_time.delete();
+    reset_skew_pkg::target = target;
+    reset_skew_pkg::shift = shift;
+    results_before = stat_results;
+    core_rst_n = 1;
+    reset_skew_pkg::arm = 1;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < SKEW_WINDOW; i++) begin
+      next_cycle();
+      trace[4 * i +: 4] = port_levels();
+      /*verilator unroll_disable*/
+      for (int p = 0; p < 4; p++) begin
+        if (compare && trace[4 * i + p] != expected[4 * i + p])
+          fail($sformatf("%s: %s is %b in cycle %0d after the release, %b after an unskewed one",
+                         skew_name(port, shift), port_names[p], trace[4 * i + p], i, expected[4 * i + p]));
+      end
+    end
+    reset_skew_pkg::arm = 0;
+
+    // skew as seen at the synchronizer outputs
+    if (reset_skew_pkg::found.size() > 0) begin
+      if (!reset_skew_pkg::rise_time.exists(target) || !reset_skew_pkg::rise_time.exists(core))
+        fail($sformatf("%s: no release of %s or of u_core_reset was seen", skew_name(port, shift), target));
+      edges = int'((reset_skew_pkg::rise_time[target] - reset_skew_pkg::rise_time[core]) / core_period);
+      if (edges != shift)
+        fail($sformatf("%s: gen_port_reset[%0d] released %0d edges from u_core_reset", skew_name(port, shift), port, edges));
+    end
+
+    // Every quad taken at the port gives its result. The result monitor
+    // fails on any result that the model does not predict, and the counter
+    // reads on a quiet unit must equal the model exactly.
+    close_tile(0);
+    wait_sent(SKEW_DRAIN);
+    guard = 0;
+    while (model.results.size() > 0 || model.beats.size() > 0 || model.reload_images.size() > 0) begin
+      next_cycle();
+      guard++;
+      if (guard > SKEW_DRAIN)
+        fail($sformatf("%s: %0d of the %0d quads taken at quad_in after the release gave no result in %0d cycles",
+                       skew_name(port, shift), model.results.size(), model.counter[CNT_QUADS], SKEW_DRAIN));
+    end
+    cycles(4);
+    apb_check(ADDR_QUADS);
+    apb_check(ADDR_ERRORS);
+    taken = model.counter[CNT_QUADS];
+    results = stat_results - results_before;
+  endtask
+
+  // Each port synchronizer released one edge before and one edge after
+  // u_core_reset, which the ports must not show.
+  task automatic run_port_reset_skew();
+    bit [4 * SKEW_WINDOW - 1:0] reference[2];
+    bit [4 * SKEW_WINDOW - 1:0] trace;
+    bit can_skew;
+    int applied;
+    int taken;
+    int results;
+    int late_edges;
+    if (!$value$plusargs("late_edges=%d", late_edges))
+      late_edges = 1;
+    watchdog_ns = 100000;
+    /*verilator unroll_disable*/
+    for (int link = 0; link < 3; link++)
+      set_pressure(link, PRESS_HIGH);
+    junk_enable = 1;
+    junk_steady = 1;
+    skew_watch = 1;
+
+    // A netlist has no synchronizer instance to hold, so its runs release unskewed.
+    can_skew = reset_skew_pkg::found.size() > 0;
+    if (can_skew) begin
+      string wanted[$];
+      wanted.push_back({SKEW_TOP, ".u_core_reset"});
+      /*verilator unroll_disable*/
+      for (int port = 0; port < 4; port++)
+        wanted.push_back($sformatf("%s.gen_port_reset[%0d].u_reset", SKEW_TOP, port));
+      /*verilator unroll_disable*/
+      foreach (wanted[k]) begin
+        if (reset_skew_pkg::found.find_first_index(name) with (name == wanted[k]).size() == 0)
+          fail($sformatf("reset synchronizer %s not found", wanted[k]));
+      end
+    end else begin
+      $display("port_reset_skew: SKEW SKIPPED, this design has no reset_sync instance (a netlist), so every release is unskewed and only the port checks run");
+    end
+
+    // unskewed, with a tile open with clear and one with resume
+    /*verilator unroll_disable*/
+    for (int resume = 0; resume < 2; resume++) begin
+      skewed_core_reset(0, 0, resume, 0, 0, reference[resume], taken, results);
+      $display("port_reset_skew: unskewed release, tile open with %s: %s", resume ? string'("resume") : string'("clear"), first_high(reference[resume]));
+    end
+
+    // Late ports take the open with resume, which brings the reload request
+    // and its beats into the first cycles after the release.
+    applied = 0;
+    /*verilator unroll_disable*/
+    for (int port = 0; port < 4; port++) begin
+      /*verilator unroll_disable*/
+      for (int late = 0; late < 2; late++) begin
+        int shift;
+        shift = late ? late_edges : -1;
+        skewed_core_reset(port, can_skew ? shift : 0, late, 1, reference[late], trace, taken, results);
+        if (can_skew) begin
+          applied++;
+          $display("port_reset_skew: %s, tile open with %s: ports as after an unskewed release for %0d cycles, %0d quads taken and %0d results",
+                   skew_name(port, shift), late ? string'("resume") : string'("clear"), SKEW_WINDOW, taken, results);
+        end else begin
+          $display("port_reset_skew: gen_port_reset[%0d] %s SKIPPED, released unskewed, tile open with %s: the port checks ran on an unskewed release only, %0d quads taken and %0d results",
+                   port, late ? string'("late") : string'("early"), late ? string'("resume") : string'("clear"), taken, results);
+        end
+      end
+    end
+    if (can_skew)
+      $display("port_reset_skew: %0d of 8 skewed releases applied and checked", applied);
+    else
+      $display("port_reset_skew: SKEW SKIPPED in all 8 releases of this run, none was checked skewed");
+    skew_watch = 0;
+    finish_run();
+  endtask
+`endif
+
+  // ---------------------------------------------------------------------------
   // Main
 
   // Every bench variable is set here, because gate-level runs start them random.
@@ -2581,6 +2788,7 @@ module hiz_unit_tb;
     reload_taken = 0;
     reload_junk = 0;
     junk_enable = 0;
+    junk_steady = 0;
     framing_early_beat = 0;
     framing_drop_last = 0;
     result_meta.delete();
@@ -2641,6 +2849,12 @@ module hiz_unit_tb;
     prev_tile_ready = 0;
     prev_tile_payload = 0;
     prev_core_rst_n = 0;
+`ifdef PORT_RESET_SKEW
+    skew_watch = 0;
+    reset_skew_pkg::target = "";
+    reset_skew_pkg::shift = 0;
+    reset_skew_pkg::arm = 0;
+`endif
   endfunction
 
   initial begin
@@ -2692,6 +2906,9 @@ module hiz_unit_tb;
       "apb_reset": run_apb_reset();
       "both_resets": run_both_resets();
       "test_mode": run_test_mode();
+`ifdef PORT_RESET_SKEW
+      "port_reset_skew": run_port_reset_skew();
+`endif
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
