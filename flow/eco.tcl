@@ -189,15 +189,17 @@ foreach net $port_nets {
 # Hold at macro inputs
 # The repair above leaves the SRAM inputs alone. Their hold misses come from the macro clock
 # pins, which hang on the tree up to 80 ps after the lane registers that launch the write
-# data. Each input under 20 ps of hold slack at FF gets a chain of BUFx2 next to the cell that
+# data. Each input under 5 ps of hold slack at FF gets a chain of BUFx2 next to the cell that
 # drives it, so that the last buffer, and no longer the driver, carries the wire to the macro
 # pin. The chain is sized on the placement estimate plus the input's offset to extraction
-# from before the round, buffer by buffer, as long as setup at SS keeps 40 ps. Release 1.0
-# counted 12 ps a buffer from the slack after the electrical repair, whose new nets have no
-# parasitics: in run r14 bank 2's wd_in[87] got three buffers and read -12.1 ps once routed,
-# since a wire buffer and the chain had sped up its driver by 40 ps. The extracted parasitics
-# are read back afterwards.
+# from before the round, buffer by buffer up to 20 ps, as long as setup at SS keeps 40 ps.
+# Release 1.0 counted 12 ps a buffer from the slack after the electrical repair, whose new
+# nets have no parasitics: in run r14 bank 2's wd_in[87] got three buffers and read -12.1 ps
+# once routed, since a wire buffer and the chain had sped up its driver by 40 ps. Its path
+# search was also given the 20 ps in seconds, so it took only inputs at or under 0 ps. The
+# extracted parasitics are read back afterwards.
 set macro_buffer_cell [lindex $hold_buffers 0]
+set macro_hold_floor 5.0
 set macro_hold_margin 20.0
 set macro_setup_floor 40.0
 set macro_chain_limit 8
@@ -205,7 +207,7 @@ estimate_parasitics -placement
 set macro_pins {}
 dict for {name offset} $macro_offsets {
     set slack [fast_hold [get_pins $name]]
-    if {[string is double -strict $slack] && abs($slack) < 1e6 && $slack + $offset < $macro_hold_margin} {
+    if {[string is double -strict $slack] && abs($slack) < 1e6 && $slack + $offset < $macro_hold_floor} {
         dict set macro_pins $name $offset
     }
 }
