@@ -245,6 +245,55 @@ each net. The clock tree stage estimates its clock wires on M5 instead
 (``set_wire_rc -clock -layer M5``). Global route and its repair work on the
 global-route estimate, which puts each layer's value on the router's guides.
 
+Repair on the routed database
+-----------------------------
+
+The ECO stage (``flow/eco.tcl``) repairs on the detailed route's extracted
+parasitics, and runs in two rounds, of which the second should find nothing.
+Each round does, in order:
+
+#. electrical repair, then each pin still over the slew limit moved onto a
+   BUFx6f at its driver;
+#. setup repair at SS to 5 ps, with SLVT under its cap;
+#. hold repair at FF to 5 ps with the RVT BUFx2, with the nets of the paths
+   into the SRAM inputs and the block's port nets held;
+#. a chain of BUFx2 in front of every SRAM input under 5 ps of hold at FF,
+   placed next to the input's driver and sized buffer by buffer to 20 ps;
+#. legalization of the new and resized cells around the others, which are
+   locked;
+#. incremental global and detailed routing, and extraction again.
+
+The SRAM input chains are timed on the placement estimate, which can time
+the buffers that the round adds, plus each input's extracted slack less its
+estimated slack as it was before the round changed anything. A count of
+12 ps a buffer from the slack after the electrical repair, whose new nets
+had no parasitics, left an input at -12.1 ps in r14 (``runs/r15.rst``).
+
+Before the detailed route, the stage removes the wires of every untouched
+net that has a wire ending exactly on one of its pins at an edge of the
+detailed router's windows (7 global-routing cells, at every offset that its
+iterations use), and routes those nets again from their guides. The
+incremental route otherwise finds such a pin in the window beside its access
+points and stops with DRT-1231, as it did three times in r13. Should it
+still stop, the net on that pin loses its wires too and the route runs
+again, at most three times, each retry reported as FLW-0065. Each round
+writes the cells that its legalization moved to
+``build/hiz_unit/reports/5_3_eco_moved.txt`` (and ``5_4_eco_moved.txt``)
+and the nets it routed again for a window edge to
+``5_3_eco_window_edge_nets.txt``.
+
+Hold buffers by class
+---------------------
+
+``make hold-classes`` counts the hold buffers that the repairs inserted in
+the databases after the tree, global route, both ECO rounds and the final
+stage, by the class of the chain they sit in: driven by a block input, ending
+on a block output, ending on an SRAM input, ending on a scan-in pin (shift
+path), or any other register input. ``make signoff`` writes the table to
+``build/hiz_unit/reports/hold_classes.txt``. In r14's final database it
+reads 6,394 hold buffers: 2,992 at input ports (843 endpoints), 198 at SRAM
+inputs (158), 603 on shift paths (435) and 2,601 between registers (2,001).
+
 Stage margins and correlation
 -----------------------------
 
