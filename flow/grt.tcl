@@ -86,9 +86,10 @@ set_dont_use $dont_use_base
 repair_timing -setup -setup_margin 40 -repair_tns 0 -max_iterations 300 -verbose
 # The second route moves clock wires as well, and in a trial it left 350 ps of hold misses
 # (worst -37.1 ps on a shift path) that the first hold repair had not seen. They are repaired
-# here, so that the ECO starts from a global route that meets hold on its estimate.
+# here, keeping the 40 ps of setup: without -setup_margin the repair may take setup down to
+# 0, and in the first release 1.1 build it took the stage from +40 to +14.3 ps.
 unset_dont_use [get_lib_cells $hold_repair_buffer]
-if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 1 -verbose} message]} {
+if {[catch {repair_timing -hold -setup_margin 40 -hold_margin 8 -max_buffer_percent 3 -verbose} message]} {
     puts "hold repair stopped: $message"
 }
 set_dont_use $dont_use

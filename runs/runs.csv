@@ -23,3 +23,9 @@ r11,seventh RTL (release 1.0's database with a second ECO round),final 6_final a
 r12,seventh RTL (release 1.0's database with a second ECO round and the slew step),final 6_final and sign-off (see runs/r12.rst),9.8,0,5.1,0,0,7310.0,56.2,39123,,,not run
 r13,seventh RTL (make final from a clean checkout of e998319),5_2_route; ECO stage stopped by DRT-1231 (see runs/r13.rst),14.5,,-42.8,0,0,,,39123,,,not run
 r14,seventh RTL (repairs to the stage margins; clean checkout of fc56b80 to GDS and 0a8f997 for the checks),final 6_final and sign-off (SIGNOFF PASS; see runs/r14.rst),19.6,0,5.0,0,0,7277.8,56.1,39123,51742,248,not run
+r15a,seventh RTL (trial of ca6db5a: 20 um leaves; runs/r15.rst),tree 4_cts,73.6,0,7.1,,,7311.8,56,,,,not run
+r15b,seventh RTL (r15a with gate copies sized to the leaf median; runs/r15.rst),global route 5_1_grt,31.7,0,-32.7,0,,,,,,188,not run
+r15c,seventh RTL (r15b with the RVT hold buffer; runs/r15.rst),global route 5_1_grt,9.2,0,-47.6,0,,7252.8,56,,,582,not run
+r15g,seventh RTL (r15a's tree; global route reading the SDC after every estimate; runs/r15.rst),global route 5_1_grt,41.8,0,-37.1,0,,7425.8,56,,,317,not run
+r15e1,seventh RTL (r14's routed database; ECO round 1 with the SRAM chains at the driver; runs/r15.rst),ECO 5_3_eco,19.6,0,-1.4,0,0,7392.8,56,,,,not run
+r15e2,seventh RTL (r14's routed database; ECO round 1 of 58522b9 with inputs under 20 ps chained; runs/r15.rst),ECO 5_3_eco,20.8,0,-18.0,0,0,7467.8,56,,,,not run

@@ -88,7 +88,9 @@ netlist, outside CI.
 | `make synth`, `make floorplan`, `make place` | synthesis, floorplan and grid, placement with scan stitching and repair |
 | `make cts`, `make route`, `make eco`, `make final` | clock tree, global and detailed routing, repair on the routed database, fill, extraction and GDS |
 | `make handoff` | the views for chip integration in `build/hiz_unit/handoff`: GDS, LEF abstract, Liberty for func and shift at SS, TT and FF, netlists with and without physical cells, SPEF and SDC by mode, each read back by the tool that consumes it |
-| `make signoff` | the whole flow from a clean build, the hand-off views, the own checks (scan shift and capture, four-state reset, stage margins, correlation, cell count) and `signoff run signoff/hiz_unit.toml` |
+| `make signoff` | the whole flow from a clean build, the hand-off views, the own checks (scan shift and capture, four-state reset, port reset skew, stage margins, correlation, cell count), the hold buffers by class, and `signoff run signoff/hiz_unit.toml` |
+| `make reset-skew` | the testbench on the RTL with each port reset synchronizer released one edge before and after the core's (row F2 of `doc/design_review.rst`) |
+| `make hold-classes` | hold buffers and hold endpoints by class after the tree, global route, both ECO rounds and the final stage |
 | `make model` | the Murphi models of the tile link and the summary pipeline |
 
 Every result goes under `build/hiz_unit`, which nothing in the repository
