@@ -304,7 +304,7 @@ and Correlation.
 
 .. list-table:: Stage margins (flow/checks/margins.tcl), setup at SS and hold at FF
    :header-rows: 1
-   :widths: 16 20 10 14 14 13 13
+   :widths: 14 18 8 12 12 12 12 12
 
    * - After
      - Estimate
@@ -313,6 +313,7 @@ and Correlation.
      - r9
      - release 1.0
      - r14
+     - release 1.1
    * - placement
      - placement, ideal clocks
      - 100 ps
@@ -320,6 +321,7 @@ and Correlation.
      - +47.6 ps
      - +9.9, -2.2 ps
      - +100.8, -2.2 ps
+     - +109.9, -2.8 ps
    * - clock tree
      - placement, propagated
      - 60 ps
@@ -327,6 +329,7 @@ and Correlation.
      - +34.6, +3.5 ps
      - +22.8, +4.1 ps
      - +67.5, +4.1 ps
+     - +75.2, +6.1 ps
    * - global route
      - global route
      - 30 ps
@@ -334,6 +337,7 @@ and Correlation.
      - -53.0, -49.8 ps
      - +35.9, -21.6 ps
      - +36.7, -14.3 ps
+     - -6.1, -27.4 ps
 
 The global-route margin is met from release 1.0 on, since the stage repairs
 again after its second full route. Up to release 1.0 the repairs after
@@ -347,6 +351,20 @@ repair took that path to +100.8 ps with 81 resized cells (79 of them Vt
 swaps) and 3 buffers, and the tree stage ended at +67.5 ps with the same
 2,709 hold buffers as before. Both margins are met, the placement one by
 0.8 ps.
+
+Release 1.1 aims every repair 10 ps over its floor (110, 70 and 40 ps) and
+meets the placement and tree margins with +9.9 and +15.2 ps to spare. Its
+global route stage misses on one endpoint, u_depth_lanes/write_data[348]
+at -6.1 ps, whose last net (28.5 fF from an AO21x2) was long at the end of
+the stage; the next endpoint reads +31.7 ps. The stage's last hold repair,
+after the second route, inserted 1,371 buffers while keeping 40 ps of setup,
+and the legalization and incremental route after it are the likely cause,
+which was not examined further. The ECO stage repaired the path, and the
+block ends at +8.67 ps.
+
+On release 1.1 the estimate misses the target on 19 endpoints (mean error
+1.63%, worst +6.59%), result register inputs from res_out_ready read slow,
+which is the same class of short port path as before.
 
 On r14 the estimate misses the target on 20 endpoints (mean error 2.04%,
 worst +9.95% at tile_in_ready), all read slow, on paths from res_out_ready,

@@ -70,6 +70,15 @@ every estimate, on r15a's tree: after the second route the hold misses were 345 
 -37.1 ps on a shift path into write_data[418]), and setup ended at +41.8 ps. The stage now
 also repairs hold after its second route (commit 606a2d9).
 
+The first release 1.1 build, of commit 762b48c, showed that this last hold repair needs a
+setup margin of its own. Its first hold repair saw only 2,175 ps of misses on the incremental
+route and added 59 buffers; the second full route, which routes the clock nets again, showed
+6,642 ps (worst -52.5 ps). The last repair then stopped at its 1% buffer cap (RSZ-0060) and,
+run without ``-setup_margin``, took setup from the 40 ps of the setup repair down to +14.3 ps,
+under the stage floor of 30 ps; hold was left at -44.6 ps (2,217 ps in all, worst at bank 2's
+wd_in[46]). Both builds were stopped in detailed routing, and release 1.1 was started again
+at commit aa3ecae, whose last hold repair keeps ``-setup_margin 40`` and may add 3%.
+
 The same cause explains the margins check's clock-tree figure of r14 (+67.5 ps against the
 stage's +74.3 ps): the check read the SDC before its estimate and took a reference whose
 arrival sat 6.8 ps off. Read after the estimate, the check gives +74.9 ps on r15b's tree,
@@ -99,9 +108,14 @@ r15e2 routed clean (no DRT-1231, 0 DRC) and missed on three inputs of bank 2: wd
 23.2, 26.4 and 28.4 ps. Their offsets were large (+9.4, +17.6 and +13.9 ps), and they were
 measured on paths that the round's electrical repair then rebuilt: the wire buffer behind the
 INVx1 replaced the very stage whose estimate the offset corrected. Every other chained input
-met hold. An input whose path holds a cell that the round added or resized before the chain
-step should take no offset; that is not in release 1.1, whose second ECO round repairs such
-misses on the first round's extraction.
+met hold. A third trial, r15e3, gave no offset to an input whose worst path held a cell that the round
+had added or resized (137 of the inputs under 40 ps), and chained the inputs under 5 ps: 96
+buffers at 27 inputs. wd_in[87] and wd_in[86] then routed at met and +0.5 ps, but wd_in[85],
+which had not been chained (+18.3 ps before the chains), routed at -19.0 ps: it shares its
+driver with the other two, and their chains took the wire load off that driver. The chain step
+should therefore time every input again after its chains and chain again where one fell under
+the floor. Neither change is in release 1.1, whose second ECO round repairs such misses on the
+first round's extraction.
 
 ==============================================  =================================
 ECO round 1 on r14's routed database            worst hold at FF, routed
@@ -111,6 +125,8 @@ r15e1: chain at the driver, counted on the      -1.39 ps (bank 2 wd_in[87], 4
 mixed parasitics, 89 buffers at 25 inputs       buffers, +21.4 ps expected)
 r15e2: estimate plus offset, every input under  -17.99 ps (bank 2 wd_in[85], 1
 20 ps, 1,100 buffers at 630 inputs              buffer, +23.2 ps expected)
+r15e3: r15e2 with no offset on changed paths,   -18.99 ps (bank 2 wd_in[85], not
+inputs under 5 ps, 96 buffers at 27 inputs      chained, +18.3 ps before the chains)
 ==============================================  =================================
 
 ECO: DRT-1231

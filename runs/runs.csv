@@ -29,3 +29,4 @@ r15c,seventh RTL (r15b with the RVT hold buffer; runs/r15.rst),global route 5_1_
 r15g,seventh RTL (r15a's tree; global route reading the SDC after every estimate; runs/r15.rst),global route 5_1_grt,41.8,0,-37.1,0,,7425.8,56,,,317,not run
 r15e1,seventh RTL (r14's routed database; ECO round 1 with the SRAM chains at the driver; runs/r15.rst),ECO 5_3_eco,19.6,0,-1.4,0,0,7392.8,56,,,,not run
 r15e2,seventh RTL (r14's routed database; ECO round 1 of 58522b9 with inputs under 20 ps chained; runs/r15.rst),ECO 5_3_eco,20.8,0,-18.0,0,0,7467.8,56,,,,not run
+r15e3,seventh RTL (r14's routed database; ECO round 1 with no offset on changed paths; runs/r15.rst),ECO 5_3_eco,20.7,0,-19.0,0,0,,,,,,not run
