@@ -9,7 +9,9 @@ and scan chains, and the copies have no signals in common. The block is
 every side, and its long side runs west to east. What happens at the ports
 is specified in the hiz_unit interface. This note covers what the rest of
 the chip must provide and what the hand-off views give it. Figures come from
-the final database of run r14 (see the README).
+the final database of run r14 (see the README) where not said otherwise.
+Release 1.1's views were built from its own database, and where its figures
+were read they are given beside r14's.
 
 Pins
 ----
@@ -106,7 +108,10 @@ Clocks and resets
      - 42.6 ps (41 to 44)
 
 The insertion delay is the mean clock arrival at the block's registers,
-measured from the clock pin on r14's extracted database in func mode.
+measured from the clock pin on r14's extracted database in func mode. On
+release 1.1's database the means are 271.9 ps at SS and 172.3 ps at FF for
+core_clk, and 70.9 ps and 42.5 ps for apb_clk, as its hand-off SDC heads
+give them.
 The figures in parentheses are the earliest and latest rising arrival, as
 the Liberty models carry them in their clock-tree-path arcs. The port budgets below count
 from the mean, so the chip's tree must clock the registers on the other side
@@ -300,7 +305,8 @@ Each copy takes 81.1 mW at 1 GHz on the workload (run r14's sign-off,
 0.7 V), 65.5 mW of it in the macros (the specification's 32 mW
 and the macros' own Liberty power), and draws 116 mA. Eight copies take
 about 0.65 W. From the 16 points above r14's database drops 2.26% (15.8 mV)
-at its worst, so the block uses three quarters of the 3% limit.
+at its worst, so the block uses three quarters of the 3% limit. Release
+1.1's sign-off reads 81.5 mW and the same 2.26% drop.
 
 
 Hand-off views
@@ -345,7 +351,8 @@ fails the target.
 On run r14's final database every read-back passes. OpenSTA on the
 hand-off netlist, SPEF and func SDC gives a worst setup slack of +19.6 ps at
 SS and a worst hold slack of +5.0 ps at FF, the figures of that run's
-sign-off. Not yet tried are a chip placement with the abstract, a flat timing run of the
+sign-off. On release 1.1's every read-back passes too, at +8.7 ps setup at
+SS and +5.6 ps hold at FF. Not yet tried are a chip placement with the abstract, a flat timing run of the
 block inside a chip against its models, and a GDS merge with real macro
 layouts.
 

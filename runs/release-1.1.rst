@@ -9,6 +9,11 @@ build folder and an empty HOME, at the flow's fixed 8 threads, side by side on o
 - build B in ``/work/repeat/second/hiz``: ``make final margins correlation hold-classes``,
   then ``make correlation hold-classes`` after the margins check had failed.
 
+Build A's sign-off command reads **SIGNOFF PASS**, 28 checks passed, with setup +8.7 ps at SS
+and hold +5.6 ps at FF (``runs/release-1.1_signoff.txt``). ``make signoff`` ends with an error,
+because two own checks fail: the stage margin after global route and the correlation. Both
+stand in ``signoff/pending``.
+
 A first pair of builds, of commit 762b48c, was stopped in detailed routing after its global
 route stage ended at +14.3 ps setup and -44.6 ps hold (``runs/r15.rst``). Nothing of it was
 kept.
@@ -69,3 +74,35 @@ The RVT hold buffer cut the input-port chains by a fifth and the SRAM chains by 
 quarters against r14. The register and shift classes stayed at 3,422 buffers, against the
 hundreds that the release aimed at: the global route stage adds 1,400 of them after its
 second route, which moves the clock wires, and the leaf means still spread by 42 ps at SS.
+
+Sign-off and own checks
+-----------------------
+
+=============================  ====================================================================
+Check                          Build A
+=============================  ====================================================================
+sign-off command               SIGNOFF PASS, 28 passed; not applicable: frozen, antenna, rebuilt,
+                               levels, faults, record
+setup at SS, hold at FF        +8.7 ps (u_depth_lanes/write_data[348], from bank 2's read port),
+                               +5.6 ps (an input of u_summary_mask0's macro)
+worst data slew                299.5 ps at SS (u_summary_store/_3686_/A), against 320 ps
+clock-pin slew                 clocks check passes; our own read of the routed database at TT gives
+                               36.3 ps at worst on the register clock pins (r14: 58.3 ps), over
+                               leaves of at most 20.7 um
+power, IR drop                 81.51 mW on the workload; 2.26% on VSS, 2.12% on VDD
+hand-off views                 12 of 12 built and read back; +8.7 ps setup, +5.6 ps hold
+scan flush, scan capture       all 8 chains; capture maps 9,509 flops and leaves out the two that
+                               ``runs/r15.rst`` names
+four-state reset, reset skew   pass; 8 of 8 skewed releases
+cells, SLVT                    47,714 standard cells (51,532 with taps), SLVT 0.7% (328)
+stage margins                  +109.9 / +75.2 / -6.1 ps against 100 / 60 / 30: FAIL after global
+                               route, on one endpoint
+correlation                    19 of 500 endpoints over 5%, mean error 1.63% (signed -0.92%),
+                               worst +6.59% at u_result_output/out_mask[9]: FAIL
+=============================  ====================================================================
+
+The worst setup path at sign-off is the one that missed the global route margin, a lane's
+read of bank 2 into write_data[348]; ``runs/release-1.1_paths.txt`` gives it and the worst hold
+path. The ten worst correlation endpoints are all result register inputs from res_out_ready,
+read 6.0 to 6.6% slow by the estimate, the same class of short port path as in r14.
+``signoff run --release`` was not run, since two own checks fail.

@@ -30,3 +30,4 @@ r15g,seventh RTL (r15a's tree; global route reading the SDC after every estimate
 r15e1,seventh RTL (r14's routed database; ECO round 1 with the SRAM chains at the driver; runs/r15.rst),ECO 5_3_eco,19.6,0,-1.4,0,0,7392.8,56,,,,not run
 r15e2,seventh RTL (r14's routed database; ECO round 1 of 58522b9 with inputs under 20 ps chained; runs/r15.rst),ECO 5_3_eco,20.8,0,-18.0,0,0,7467.8,56,,,,not run
 r15e3,seventh RTL (r14's routed database; ECO round 1 with no offset on changed paths; runs/r15.rst),ECO 5_3_eco,20.7,0,-19.0,0,0,,,,,,not run
+release-1.1,seventh RTL (aa3ecae; build A: make signoff from a clean checkout; build B at another path reads the same),final 6_final and sign-off (SIGNOFF PASS; see runs/release-1.1.rst),8.7,0,5.6,0,0,7313.8,56,39123,51532,328,not run

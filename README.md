@@ -10,74 +10,75 @@ sample in sixteen depth lanes. A tile streamer stores and reloads tiles over a
 100 C) and is built flat, from hand-written Verilog through
 OpenROAD-flow-scripts synthesis and the project's own OpenROAD Tcl stages.
 
-<img src="runs/r14_routed.png" alt="routed layout, run r14" width="480">
+<img src="runs/release-1.1_routed.png" alt="routed layout, release 1.1" width="480">
 
 ## Status
 
-Run r14 signs the block off: `make final` and then `make signoff
-SIGNOFF_ARGS=--record` in one clean clone, synthesis to GDS at commit fc56b80
-and the hand-off views, own checks and sign-off at 0a8f997, which changes no
-stage script (`runs/r14.rst`). The sign-off command reads **SIGNOFF PASS**,
-28 checks passed, with setup +19.6 ps at SS and hold +5.0 ps at FF.
-`make signoff` itself ends with an error, because one own check, the
-correlation, fails (below). Figures
-below come from r14 unless another run is named; bench, coverage and mutant
-figures are r14's sign-off, which CI repeats.
+Release 1.1 is commit aa3ecae (`runs/release-1.1.rst`). One `make signoff
+SIGNOFF_ARGS=--record` of that commit, from a clean checkout with an empty
+build folder and HOME, ran synthesis to the verdict: the sign-off command
+reads **SIGNOFF PASS**, 28 checks passed, with setup +8.7 ps at SS and hold +5.6 ps at FF. A second clean build of the same commit at another path read
+the same figures at every stage, with the same netlist, the same databases
+from the clock tree on, and the same DEF and layout. Release 1.0 (commit
+de76a1c, `runs/release-1.0.rst`) was not signed off, and run r14 signed off
+a GDS and checks that came from two commits (`runs/r14.rst`). `make signoff` ends with an error, because two own checks fail
+(below). Figures below come from release 1.1 unless another run is named.
 
-Release 1.0 (commit de76a1c, `runs/release-1.0.rst`) was not signed off; the
-second ECO round, the slew step and the repairs to the stage margins closed
-its open items.
+Open, each with its figure in `signoff/pending`:
 
-Open, with its figure in `signoff/pending`:
+- stage margin after global route: -6.1 ps at SS against the 30 ps floor, on
+  one endpoint (the next reads +31.7 ps); the placement and tree margins are
+  met with +9.9 and +15.2 ps over their floors;
+- correlation: 19 of the 500 worst endpoints are over 5% (mean error 1.63%,
+  worst +6.59% at a result register input from res_out_ready); the misses are
+  short port paths through chains of hold buffers.
 
-- correlation: 20 of the 500 worst endpoints are over 5% (mean error 2.04%,
-  worst +9.95% at tile_in_ready). All are short paths from or to ports
-  through chains of hold buffers; four RC set-ups were tried
-  (`runs/correlation.rst`).
-
-Known weaknesses: the tree stage still inserts 2,709 hold buffers and the
-block holds 6,338, where the clock plan aims at hundreds; the clock-pin slew
-(58.3 of 60 ps), the worst data slew (317.4 of 320 ps) and the placed margin
-(+0.8 ps over its floor) pass with little room; the ECO stage's detailed
-route gives up after three DRT-1231 stops, which ended run r13 of the commit
-before (`runs/r13.rst`); global route gave different figures in r13 than in
-release 1.0 on a tree database with the same slacks, so a repeat of r14 may
-not give the same figures; one mutant of the frozen RTL survives, and
-`runs/function.rst` argues that no order the interface allows shows it at
-the ports; the Murphi model of the summary pipeline treats the eight
-use_merge copies as one register and ends at the merge; a port reset
-synchronizer that releases a cycle apart from the core's is checked only by
-reasoning and a scratch simulation (row F2 of `doc/design_review.rst`);
-counter wrap and the scan capture cycle are checked only on the final
-netlist, outside CI.
+Known weaknesses: the block holds 5,874 hold buffers, 3,422 of them between
+registers and on shift paths, where the release aimed at hundreds; the leaf
+means still spread by 42 ps at SS, and no balancing of the tree's branches
+or offset of the port registers' clocks was tried; the final setup slack is
++8.67 ps at SS, against +19.6 ps in r14; the ECO's SRAM input chains are
+counted on an estimate that misses where the round's electrical repair
+rebuilt the path or a neighbour's chain unloaded a shared driver (three
+trials in `runs/r15.rst`), which the second ECO round would repair and in
+release 1.1 did not need to; the placed database differs between builds in
+the mirroring of five cells, which the tree stage sets the same; one mutant
+of the frozen RTL survives, and `runs/function.rst` argues that no order the
+interface allows shows it at the ports; the Murphi model of the summary
+pipeline treats the eight use_merge copies as one register and ends at the
+merge; counter wrap, the scan capture cycle and the port reset skew are
+checked only outside CI (`make signoff`), and the skew case only on the RTL.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | r14 |
-| Clock, core | 1.0 GHz at SS | setup +19.6 ps at SS, +162.5 ps at TT; hold +5.0 ps at FF | r14 |
-| Electrical | slew 320 ps | no pin over; worst 317.4 ps at SS | r14 |
-| Placed cells | about 50,000 | 47,924 standard cells (51,742 with taps): 26,548 logic, 9,535 flops, 1,418 clock, 6,338 hold buffers, 3,803 repair buffers, 282 ties | r14 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, from one clean checkout | release 1.1 |
+| Repeatable build | the same result each time | two clean builds at two paths: same netlist, databases, DEF and layout | release 1.1 |
+| Clock, core | 1.0 GHz at SS | setup +8.7 ps at SS; hold +5.6 ps at FF | release 1.1 |
+| Electrical | slew 320 ps | no pin over; worst 299.5 ps at SS, under the flow's 300 ps aim | release 1.1 |
+| Placed cells | about 50,000 | 47,714 standard cells (51,532 with taps), of which 5,874 hold buffers | release 1.1 |
 | LANES | 16, or 8 after trial synthesis | 16 (LANES = 8 gives fewer cells, see `runs/lanes.rst`) | r4 |
-| Utilization | 52% at floorplan | 52% of a 223.02 x 111.51 um core; 56.1% in the final database | r14 |
-| Die area (goal) | at most 26,340 um2 | 26,333 um2 (227.34 x 115.83 um) | r14 |
-| SLVT share | at most 32% | 0.5% (248 cells) | r14 |
-| Throughput (bench_throughput_pct) | at least 100 | 100 | r14 |
-| Uncontended latency (bench_latency_cycles) | at most 12 | 9 | r14 |
-| Coverage, lines and branches | 90% | 99.7% lines, 99.2% branches | r14 |
-| Mutants | 26 of 30, 14 of 20 | 100% and 95% caught (one control survivor) | r14 |
-| Setup slack after placement | at least 100 ps | +100.8 ps | r14 |
-| Setup slack after clock tree | at least 60 ps | +67.5 ps, hold +4.1 ps at FF | r14 |
-| Setup slack after global route | at least 30 ps | +36.7 ps, hold -14.3 ps at FF | r14 |
-| Estimate against extraction | within 5% | 20 of 500 endpoints over, mean error 2.04%, worst +9.95% | r14, open |
-| Static IR drop | 3% per rail | 2.26% (15.8 mV) | r14 |
-| DRC, LVS | clean | no judged marker; LVS passes | r14 |
-| Port-register skew, clock-pin slew | 50 ps, 60 ps | 38.4 ps, 58.3 ps | r14 |
-| Power | | 81.13 mW at 1 GHz on the workload, 65.47 mW of it the macros | r14 |
-| Scan shift and flush | every chain | all 8 chains | r14 |
-| Scan capture against the RTL | every chain | all 8 chains | r14 |
-| Hand-off views | build and read back | all 12 views | r14 |
+| Utilization | 52% at floorplan | 52% of a 223.02 x 111.51 um core; 56% in the final database | release 1.1 |
+| Die area (goal) | at most 26,340 um2 | 26,333 um2 (227.34 x 115.83 um) | release 1.1 |
+| SLVT share | at most 32% | 0.6% (328 cells) | release 1.1 |
+| Throughput (bench_throughput_pct) | at least 100 | 100 | release 1.1 |
+| Uncontended latency (bench_latency_cycles) | at most 12 | 9 | release 1.1 |
+| Coverage, lines and branches | 90% | passes (3 of 3 items); the percentages were not read out of this run | release 1.1 |
+| Mutants | 26 of 30, 14 of 20 | passes (2 of 2 items), one control survivor as before | release 1.1 |
+| Setup slack after placement | at least 100 ps | +109.9 ps | release 1.1 |
+| Setup slack after clock tree | at least 60 ps | +75.2 ps, hold +6.1 ps at FF | release 1.1 |
+| Setup slack after global route | at least 30 ps | -6.1 ps on one endpoint (next +31.7 ps), hold -27.4 ps at FF | release 1.1, open |
+| Estimate against extraction | within 5% | 19 of 500 endpoints over, mean error 1.63%, worst +6.59% | release 1.1, open |
+| Hold buffers | hundreds outside the port and SRAM classes | 5,874: 2,400 at input ports, 52 at SRAM inputs, 743 on shift paths, 2,679 between registers | release 1.1 |
+| Static IR drop | 3% per rail | 2.26% (15.8 mV on VSS; VDD 2.12%) | release 1.1 |
+| DRC, LVS | clean | no judged marker (89,318 markers in 17 rules that stock blocks break too); LVS passes | release 1.1 |
+| Port-register skew, clock-pin slew | 50 ps, 60 ps (54 ps aimed at) | the clocks check passes (16 of 16 items); worst register clock-pin slew 36.3 ps at TT by our own read of the routed database (r14: 58.3 ps) | release 1.1 |
+| Power | | 81.51 mW at 1 GHz on the workload | release 1.1 |
+| Scan shift and flush | every chain | all 8 chains | release 1.1 |
+| Scan capture against the RTL | every chain | all 8 chains (9,509 flops mapped; two flops that Yosys made for the result buffer's read address are shifted but not compared, `runs/r15.rst`) | release 1.1 |
+| Port reset skew (design review row F2) | no port shows it | all 8 skewed releases pass (`make reset-skew`); a release two edges late fails | release 1.1 |
+| Hand-off views | build and read back | all 12 views, read back at +8.7 ps setup and +5.6 ps hold | release 1.1 |
 | Early sign-off on the placed database | passes | passes | CI |
 
 ## Building
