@@ -17,12 +17,17 @@ OpenROAD-flow-scripts synthesis and the project's own OpenROAD Tcl stages.
 Release 1.1 is commit aa3ecae (`runs/release-1.1.rst`). One `make signoff
 SIGNOFF_ARGS=--record` of that commit, from a clean checkout with an empty
 build folder and HOME, ran synthesis to the verdict: the sign-off command
-reads **SIGNOFF PASS**, 28 checks passed, with setup +8.7 ps at SS and hold +5.6 ps at FF. A second clean build of the same commit at another path read
-the same figures at every stage, with the same netlist, the same databases
-from the clock tree on, and the same DEF and layout. Release 1.0 (commit
-de76a1c, `runs/release-1.0.rst`) was not signed off, and run r14 signed off
-a GDS and checks that came from two commits (`runs/r14.rst`). `make signoff` ends with an error, because two own checks fail
-(below). Figures below come from release 1.1 unless another run is named.
+reads **SIGNOFF PASS**, 28 checks passed, with setup +8.7 ps at SS and
+hold +5.6 ps at FF. A second clean build of the same commit at another path
+read the same figures at every stage, with the same netlist, the same
+databases from the clock tree on, and the same DEF and layout. `make signoff`
+ends with an error, because two own checks fail (below), so the block is
+signed off by the command but not by all of the project's own checks.
+Release 1.0 (commit de76a1c, `runs/release-1.0.rst`) was not signed off, and
+run r14 signed off a GDS and checks that came from two commits
+(`runs/r14.rst`). Figures below come from release 1.1 unless another run is
+named; the integration notes still give r14's figures where release 1.1's
+were not read.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -54,7 +59,7 @@ checked only outside CI (`make signoff`), and the skew case only on the RTL.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, from one clean checkout | release 1.1 |
-| Repeatable build | the same result each time | two clean builds at two paths: same netlist, databases, DEF and layout | release 1.1 |
+| Repeatable build | the same result each time | two clean builds at two paths: same netlist, databases from the tree on, DEF and layout | release 1.1 |
 | Clock, core | 1.0 GHz at SS | setup +8.7 ps at SS; hold +5.6 ps at FF | release 1.1 |
 | Electrical | slew 320 ps | no pin over; worst 299.5 ps at SS, under the flow's 300 ps aim | release 1.1 |
 | Placed cells | about 50,000 | 47,714 standard cells (51,532 with taps), of which 5,874 hold buffers | release 1.1 |
