@@ -22,8 +22,16 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 
 # Global route
 # Overflow stops the stage. The failed database is kept for a look at the congestion map.
+# Both full routes assign layers by resistance as well (-resistance_aware), so that the
+# router's critical nets, the clock nets among them, go to the low-resistance upper layers.
+# Release 1.1 ended this stage at -6.1 ps setup on one lane net of 61 um that both of its
+# routes took 26 to 31 um round the banks' north ends, the last one mostly on M2 and M3
+# (28.5 fF, 72 ps of wire). From release 1.1's tree, the stage with both routes resistance
+# aware read -17.1 ps setup and -3.7 ps hold after its first route (release 1.1: -137.7 and
+# -65.8 ps), added 494 hold buffers instead of 1,430, and ended at +26.3 ps setup and +8.0 ps
+# hold (trial r16ra1, runs/r16.rst).
 set congestion_report $build/reports/5_1_congestion.rpt
-if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose} message]} {
+if {[catch {global_route -congestion_iterations 100 -resistance_aware -congestion_report_file $congestion_report -verbose} message]} {
     write_db $build/5_1_grt_failed.odb
     utl::error FLW 30 "global route failed: $message"
 }
@@ -63,7 +71,7 @@ set_dont_use $dont_use
 # The repaired and legalized database is kept, since the repair takes most of the stage.
 detailed_placement
 write_db $build/5_1_grt_repaired.odb
-if {[catch {global_route -congestion_iterations 100 -congestion_report_file $build/reports/5_1_congestion_timing.rpt -verbose} message]} {
+if {[catch {global_route -congestion_iterations 100 -resistance_aware -congestion_report_file $build/reports/5_1_congestion_timing.rpt -verbose} message]} {
     write_db $build/5_1_grt_failed.odb
     utl::error FLW 32 "global route after repair failed: $message"
 }
