@@ -114,6 +114,83 @@ foreach entry $macro_clock_pins {
 }
 detailed_placement
 
+# Early SRAM clocks
+# Fed so, the SRAM clock pins of release 1.1 arrived at SS 288 to 317 ps, about the leaves'
+# median (295 ps), and bank 2's read path set the final setup slack (+8.7 ps), while every
+# SRAM input kept 107 to 200 ps of setup (scratch timing of release 1.1's final database).
+# Each SRAM clock buffer is therefore moved to the tree net whose arrival, at its load nearest
+# the buffer, brings the pin nearest 30 ps before the median: among the tree's nets with a
+# load within 30 um of the buffer, at most two SRAM clock buffers a net. From release 1.1's
+# placed database the pins then arrived at 267.5 to 278.5 ps with the leaves unchanged, the
+# tree stage added 3,400 hold buffers instead of 3,776 (250 on SRAM input paths instead of
+# 851), and the global route stage ended at +56.3 ps setup and +8.0 ps hold (trial r16se1,
+# runs/r16.rst).
+estimate_parasitics -placement
+set median [leaf_median core_clk]
+set tree {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] || [root_port [$driver getInst]] ne "core_clk"} {
+        continue
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+            lassign [$load getAvgXY] - x y
+            lappend loads [list $x $y [get_property [pin_of $load] arrival_max_rise]]
+        }
+    }
+    lappend tree [list $net $loads]
+}
+set taken {}
+foreach iterm $macro_pins {
+    set buffer NULL
+    foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set buffer [$candidate getInst]
+        }
+    }
+    if {[root_port $buffer] ne "core_clk"} {
+        continue
+    }
+    set input [$buffer findITerm A]
+    set pin_arrival [get_property [pin_of $iterm] arrival_max_rise]
+    set feed_arrival [get_property [pin_of $input] arrival_max_rise]
+    set aim [expr {$feed_arrival - ($pin_arrival - ($median - 30))}]
+    lassign [$buffer getLocation] bx by
+    set best [$input getNet]
+    set best_error [expr {abs($feed_arrival - $aim)}]
+    foreach entry $tree {
+        lassign $entry net loads
+        if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 2} {
+            continue
+        }
+        set nearest inf
+        set arrival 0
+        foreach load $loads {
+            lassign $load x y a
+            set distance [expr {(abs($x - $bx) + abs($y - $by)) / 1000.0}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set arrival $a
+            }
+        }
+        if {$nearest <= 30 && abs($arrival - $aim) < $best_error} {
+            set best $net
+            set best_error [expr {abs($arrival - $aim)}]
+        }
+    }
+    if {$best ne [$input getNet]} {
+        $input disconnect
+        $input connect $best
+        dict incr taken [$best getName]
+    }
+}
+estimate_parasitics -placement
+
 # Leaf buffer sizes
 # A leaf buffer is quicker than a gate copy with the same load, so where a buffered core_clk
 # leaf arrives more than 5 ps before the leaves' median at SS, it takes the next smaller
