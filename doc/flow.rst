@@ -34,12 +34,14 @@ other names. Two syntheses from two paths now give the same netlist.
        110 ps (the 100 ps stage margin and 10 ps of room), legal rows
    * - cts
      - ``4_cts.odb``
-     - clock gate copies, clock tree, leaf balancing, setup repair up to
-       70 ps (the 60 ps stage margin and 10 ps of room) and hold repair
+     - clock gate copies, clock tree, SRAM clocks about 30 ps before the
+       median leaf, leaf balancing, setup repair up to 70 ps (the 60 ps
+       stage margin and 10 ps of room) and hold repair
    * - grt, drt
      - ``5_1_grt.odb``, ``5_2_route.odb``
-     - global route with repair, a second global route with setup repair up
-       to 40 ps (the 30 ps stage margin and 10 ps of room), detailed route
+     - global route with resistance-aware layer assignment and repair, a
+       second global route with setup repair up to 40 ps (the 30 ps stage
+       margin and 10 ps of room), detailed route
    * - eco, eco2
      - ``5_3_eco.odb``, ``5_4_eco.odb``
      - setup, hold and electrical repair on extracted parasitics, incremental
@@ -244,6 +246,12 @@ which puts the ``wire signal`` or ``wire clock`` value on a Steiner tree of
 each net. The clock tree stage estimates its clock wires on M5 instead
 (``set_wire_rc -clock -layer M5``). Global route and its repair work on the
 global-route estimate, which puts each layer's value on the router's guides.
+Both full global routes assign layers by resistance as well
+(``-resistance_aware``), which puts the router's critical nets, the clock
+nets among them, on the low-resistance upper layers. From release 1.1's tree
+that took the stage from -6.1 to +26.3 ps setup at SS and from -27.4 to
++8.0 ps hold at FF, with 494 hold buffers added instead of 1,430 (trial
+r16ra1, ``runs/r16.rst``).
 
 Repair on the routed database
 -----------------------------
@@ -287,12 +295,17 @@ Hold buffers by class
 
 ``make hold-classes`` counts the hold buffers that the repairs inserted in
 the databases after the tree, global route, both ECO rounds and the final
-stage, by the class of the chain they sit in: driven by a block input, ending
-on a block output, ending on an SRAM input, ending on a scan-in pin (shift
-path), or any other register input. ``make signoff`` writes the table to
-``build/hiz_unit/reports/hold_classes.txt``. In r14's final database it
-reads 6,394 hold buffers: 2,992 at input ports (843 endpoints), 198 at SRAM
-inputs (158), 603 on shift paths (435) and 2,601 between registers (2,001).
+stage, in two tables. The first files each chain by the cells it is wired
+between: driven by a block input, ending on a block output, ending on an
+SRAM input, ending on a scan-in pin (shift path), or any other register
+input. The second files each chain by the worst hold path at FF through its
+first buffer, on the stage's own parasitics: a path from a block input, else
+by the path's endpoint (block output, SRAM input, scan-in pin), else register
+to register. The first table files a chain that the repair put after a gate
+under register even where that gate lies on a port path or feeds an SRAM
+pin; on release 1.1's final database it read 2,679 buffers between registers
+where the second reads 654 (``runs/r16.rst``). ``make signoff`` writes both
+to ``build/hiz_unit/reports/hold_classes.txt``.
 
 Stage margins and correlation
 -----------------------------
@@ -304,7 +317,7 @@ and Correlation.
 
 .. list-table:: Stage margins (flow/checks/margins.tcl), setup at SS and hold at FF
    :header-rows: 1
-   :widths: 14 18 8 12 12 12 12 12
+   :widths: 12 16 7 11 11 11 11 11 11
 
    * - After
      - Estimate
@@ -314,6 +327,7 @@ and Correlation.
      - release 1.0
      - r14
      - release 1.1
+     - release 1.2
    * - placement
      - placement, ideal clocks
      - 100 ps
@@ -321,6 +335,7 @@ and Correlation.
      - +47.6 ps
      - +9.9, -2.2 ps
      - +100.8, -2.2 ps
+     - +109.9, -2.8 ps
      - +109.9, -2.8 ps
    * - clock tree
      - placement, propagated
@@ -330,6 +345,7 @@ and Correlation.
      - +22.8, +4.1 ps
      - +67.5, +4.1 ps
      - +75.2, +6.1 ps
+     - +70.1, +7.1 ps
    * - global route
      - global route
      - 30 ps
@@ -338,6 +354,7 @@ and Correlation.
      - +35.9, -21.6 ps
      - +36.7, -14.3 ps
      - -6.1, -27.4 ps
+     - +56.3, +8.0 ps
 
 The global-route margin is met from release 1.0 on, since the stage repairs
 again after its second full route. Up to release 1.0 the repairs after
@@ -360,11 +377,28 @@ the stage; the next endpoint reads +31.7 ps. The stage's last hold repair,
 after the second route, inserted 1,371 buffers while keeping 40 ps of setup,
 and the legalization and incremental route after it are the likely cause,
 which was not examined further. The ECO stage repaired the path, and the
-block ends at +8.67 ps.
+block ends at +8.67 ps. The path's last net, 61 um long, was taken 26 to 31 um
+round the banks' north ends by both routes, the last time mostly on M2 and
+M3 (``runs/r16.rst``).
+
+Release 1.2 meets all three margins, the global route one with +56.3 ps,
+26.3 ps over its floor. Two changes did it: both full global routes assign
+layers by resistance (``-resistance_aware``), which put the critical nets and
+the clock nets on the upper layers and took the stage from -6.1 to +26.3 ps
+from release 1.1's tree, and the SRAMs are clocked about 30 ps before the
+median leaf, which gives their read paths, bank 2's among them, that much
+more time (+56.3 ps). The tree margin is 10.1 ps over its floor, 5.1 ps
+less than release 1.1's: its worst endpoint is now a path from the core reset
+port into u_depth_banks/valid[85] (+70.1 ps, +81.4 ps in release 1.1), which
+the stage's repair, aiming at 70 ps, left at its aim.
 
 On release 1.1 the estimate misses the target on 19 endpoints (mean error
 1.63%, worst +6.59%), result register inputs from res_out_ready read slow,
-which is the same class of short port path as before.
+which is the same class of short port path as before. On release 1.2 it
+misses on 22 (mean error 2.19%, signed -1.39%, worst +6.98% at
+u_apb_registers/event_passed[3]); nine of the ten worst are result register
+inputs, read 6.5 to 7.0% slow, and the worst path of the block reads 55.6 ps
+on the estimate against 35.3 ps extracted.
 
 On r14 the estimate misses the target on 20 endpoints (mean error 2.04%,
 worst +9.95% at tile_in_ready), all read slow, on paths from res_out_ready,

@@ -110,8 +110,10 @@ Clocks and resets
 The insertion delay is the mean clock arrival at the block's registers,
 measured from the clock pin on r14's extracted database in func mode. On
 release 1.1's database the means are 271.9 ps at SS and 172.3 ps at FF for
-core_clk, and 70.9 ps and 42.5 ps for apb_clk, as its hand-off SDC heads
-give them.
+core_clk, and 70.9 ps and 42.5 ps for apb_clk, and on release 1.2's 245.8 ps
+and 149.5 ps for core_clk and 71.1 ps and 42.5 ps for apb_clk, as their
+hand-off SDC heads give them. Release 1.2 routes its clock trunks on the
+upper layers, which took about 25 ps off core_clk's insertion at SS.
 The figures in parentheses are the earliest and latest rising arrival, as
 the Liberty models carry them in their clock-tree-path arcs. The port budgets below count
 from the mean, so the chip's tree must clock the registers on the other side
@@ -306,7 +308,8 @@ Each copy takes 81.1 mW at 1 GHz on the workload (run r14's sign-off,
 and the macros' own Liberty power), and draws 116 mA. Eight copies take
 about 0.65 W. From the 16 points above r14's database drops 2.26% (15.8 mV)
 at its worst, so the block uses three quarters of the 3% limit. Release
-1.1's sign-off reads 81.5 mW and the same 2.26% drop.
+1.1's sign-off reads 81.5 mW and the same 2.26% drop, release 1.2's 81.3 mW
+and 2.26%.
 
 
 Hand-off views
@@ -352,7 +355,8 @@ On run r14's final database every read-back passes. OpenSTA on the
 hand-off netlist, SPEF and func SDC gives a worst setup slack of +19.6 ps at
 SS and a worst hold slack of +5.0 ps at FF, the figures of that run's
 sign-off. On release 1.1's every read-back passes too, at +8.7 ps setup at
-SS and +5.6 ps hold at FF. Not yet tried are a chip placement with the abstract, a flat timing run of the
+SS and +5.6 ps hold at FF, and on release 1.2's at +35.3 ps setup at SS and
++5.1 ps hold at FF. Not yet tried are a chip placement with the abstract, a flat timing run of the
 block inside a chip against its models, and a GDS merge with real macro
 layouts.
 

@@ -577,8 +577,10 @@ delay chains. For core_clk the sequence is:
 The tree builder is given only the root nets, so it balances the gate copies
 and leaf buffers as equal sinks and adds nothing below them. The SRAM clock
 pins are taken off the clock net before the tree is built and get a BUFx12
-each afterwards, fed from the earliest cluster net within 30 um of the pin.
-apb_clk has the same leaves and one cluster level.
+each afterwards, fed from the earliest cluster net within 30 um of the pin
+and then moved to the tree net that brings the pin nearest 30 ps before the
+median leaf at SS (see SRAM clocks). apb_clk has the same leaves and one
+cluster level.
 
 .. list-table::
    :header-rows: 1
@@ -716,8 +718,19 @@ the registers rather than behind them. Fed from the earliest cluster net
 near its pin, each SRAM is clocked within 40 ps of the registers' median,
 between 310 and 348 ps at SS after the tree and between 348 and 372 ps at
 global route (run r8c). Feeding it from a higher level put it 150 ps ahead,
-and the long feed wires slowed whole branches by up to 40 ps, so we keep
-the SRAMs near the registers and let hold repair cover their inputs.
+and the long feed wires slowed whole branches by up to 40 ps.
+
+Release 1.1 clocked the SRAMs at 288 to 317 ps at SS, about the leaves'
+median of 295 ps. Bank 2's read path then set the block's final setup slack
+(+8.7 ps), and the SRAM input paths took 1,329 of its hold buffers, while
+every SRAM input kept 107 to 200 ps of setup. From commit 85508cb each SRAM
+clock buffer is moved, after the tree, to the tree net whose arrival at its
+load nearest the buffer brings the SRAM's pin nearest 30 ps before the
+median leaf, choosing among the tree's nets with a load within 30 um of the
+buffer and hanging at most two SRAM buffers on one net. The short feeds
+leave the leaves as they were: from release 1.1's placed database the SRAM
+pins came to 267.5 to 278.5 ps at SS with the leaf means unchanged (trial
+r16se1, ``runs/r16.rst``).
 
 Scan order
 ~~~~~~~~~~

@@ -1,14 +1,16 @@
 r16: the global-route margin, the hold buffers and the clock tree, after release 1.1
-===================================================================================
+====================================================================================
 
 Run r16 is a set of trials and analyses on release 1.1's own databases (build A of commit
 aa3ecae, runs/release-1.1.rst), made to find the causes of the two items that release 1.1
 left in signoff/pending: the setup margin after global route and the correlation, with the
-hold buffering behind it. Every trial ran on 8 threads from the database named. None of it
-is in a release, and nothing here is a sign-off figure. The flow changes tried here were
-made on scratch branches and are not in the repository; each is described below with its
-figures. The one change that this record brings to the flow is the second table of
-``make hold-classes`` (commit of this record).
+hold buffering behind it. Every trial ran on 8 threads from the database named, and nothing
+here is a sign-off figure. The flow changes that did not help were made on scratch branches
+and are not in the repository; each is described below with its figures. Three changes went
+into the flow, and release 1.2 builds them: resistance-aware layer assignment in the global
+route stage (r16ra1) and a second table in ``make hold-classes`` that files each hold buffer
+chain by the worst hold path through it (both commit 0615cef), and SRAM clocks about 30 ps
+before the median leaf (r16se1, commit 85508cb).
 
 The global-route margin
 -----------------------
@@ -49,9 +51,8 @@ Attempts:
 - Electrical repair of long wires on the final route (``repair_design -max_wire_length 40``
   before that setup repair): the resizer warns that on its estimate a repeater distance under
   102 um only adds delay (RSZ-0065), since it times wires on the flow's average RC and not on
-  the M2 and M3 that the route gave this net. That repair had not
-  ended after 20 minutes (21 CPU minutes) and was stopped, unfinished, with no figure.
-
+  the M2 and M3 that the route gave this net. That repair had not ended after 20 minutes
+  (21 CPU minutes) and was stopped, unfinished, with no figure.
 - Resistance-aware layer assignment (r16ra1): both full routes of the stage with
   ``-resistance_aware``, which sends the router's critical nets to the low-resistance upper
   layers, run from release 1.1's tree database:
@@ -67,12 +68,13 @@ Attempts:
   core_clk setup skew (report)          174.88 ps             101.80 ps
   ====================================  ====================  ====================
 
-  The clock nets are among the critical nets, and on the upper layers the tree's estimated
-  arrivals came closer together (the capture register of write_data[348] at 249.2 ps where
+  The clock nets went up too: their guides on M5 to M7 numbered 16,103 at the end of release
+  1.2's stage against 1,498 in release 1.1's, and the tree's estimated arrivals came closer
+  together (the capture register of write_data[348] at 249.2 ps where
   release 1.1 read 312.3 ps). write_data[348] is still the worst endpoint, at +26.3 ps, 3.7 ps
   under the stage floor: its lane select AO222 drives 30.0 fF with 86.8 ps of wire, and bank
   2's clock arrives 42.6 ps after the capturing register's. The change went into the flow
-  (commit of this record) and release 1.2 builds it.
+  (commit 0615cef) and release 1.2 builds it.
 
 Where the hold buffers are
 --------------------------
@@ -85,21 +87,22 @@ log reads the same "before repair: setup -93.93, hold -35.83"). Endpoints under 
 ==========================================  =========  ===================================
 endpoint                                    count      hold slack at FF
 ==========================================  =========  ===================================
-path from an input port (828 D, 7 SI)      835        mean -22.8 ps, worst -32.2 ps
+path from an input port (828 D, 7 SI)       835        mean -22.8 ps, worst -32.2 ps
 SRAM input pin                              509        worst -18.6 ps
 scan-in pin (shift path)                    320        worst -15.0 ps
 register D pin, path from a register        72         worst -7.1 ps
 ==========================================  =========  ===================================
 
 The 799 core_clk registers among them are clocked at FF at 158.9 ps on average, where the
-mean over all registers is 157.7 ps, so their hold need is not a matter of late clocks: a path of one port
-buffer and its wire is about 30 ps short of the 0 ps minimum input delay plus hold time,
-uncertainty and margin. Register to register, only 72 endpoints miss before the repair.
+mean over all registers is 157.7 ps, so their hold need is not a matter of late clocks: a
+path of one port buffer and its wire is about 30 ps short of the 0 ps minimum input delay
+plus hold time, uncertainty and margin. Register to register, only 72 endpoints miss before the repair.
 
-``make hold-classes`` files a chain by the cells it is wired between, so a chain that the
+``make hold-classes`` filed a chain by the cells it is wired between, so a chain that the
 repair placed after a gate counted as register to register even where that gate lies on a
-port path or feeds an SRAM pin. It now also files each chain by the worst hold path at FF
-through its first buffer, on the stage's parasitics. On release 1.1's databases:
+port path or feeds an SRAM pin. From commit 0615cef it also files each chain by the worst
+hold path at FF through its first buffer, on the stage's parasitics. On release 1.1's
+databases:
 
 =============  =========  =========  =========  =========  =========  =========
 stage          tree                  global route          final
@@ -113,7 +116,7 @@ register       1,657      64         2,668      688        2,679      654
 all            3,776      3,776      5,853      5,853      5,874      5,874
 =============  =========  =========  =========  =========  =========  =========
 
-The path columns come from ``flow/hold_classes.tcl`` as committed with this record, on the
+The path columns come from ``flow/hold_classes.tcl`` of commit 0615cef, on the
 placement estimate with the tree's clock wires, on the global route's guides and on the
 final SPEF; 137 and 128 of the 3,552 and 3,563 chains of the last two were on no endpoint's
 worst path under 100 ps and were timed alone. An earlier version that timed every chain
@@ -121,7 +124,7 @@ alone gave the same tree figures and, on the final database, 3,201, 1,337, 685 a
 
 Outside the port and SRAM classes the final database holds 1,344 hold buffers (690 on shift
 paths, 654 register to register), not the 3,422 that the wiring classes gave, and not the
-hundreds that issue 15 asks for. Most of the register class is added after the tree (64 at
+hundreds that release 1.1 aimed at. Most of the register class is added after the tree (64 at
 the tree, 654 at the end), by the global route's and the ECO's repairs on routed clocks.
 
 The clock leaves
@@ -130,13 +133,13 @@ The clock leaves
 From the same database before the repair, each core_clk leaf's mean arrival is the arrival at
 its driver's clock pin (the tree) plus the leaf stage:
 
-=========================  ==================  ==================
-part of the leaf arrival   at SS               at FF
-=========================  ==================  ==================
-tree, to the leaf driver   245.0-276.9 ps, sd 6.3  126.4-151.6 ps, sd 5.2
-leaf stage                 21.7-44.3 ps, sd 3.6    10.4-19.7 ps, sd 1.6
-whole leaf                 269.6-312.5 ps, sd 7.5  138.3-168.3 ps, sd 5.6
-=========================  ==================  ==================
+=========================  ========================  ========================
+part of the leaf arrival   at SS                     at FF
+=========================  ========================  ========================
+tree, to the leaf driver   245.0-276.9 ps, sd 6.3    126.4-151.6 ps, sd 5.2
+leaf stage                 21.7-44.3 ps, sd 3.6      10.4-19.7 ps, sd 1.6
+whole leaf                 269.6-312.5 ps, sd 7.5    138.3-168.3 ps, sd 5.6
+=========================  ========================  ========================
 
 The spread is the tree's, between its branches.
 
@@ -160,7 +163,7 @@ hold buffers while it saves the port paths theirs.
   tree (input port 1,638, SRAM input 150, shift path 422, register 1,776 by wiring).
 - r16o2: within 25 um, one new leaf a net, never a net that feeds an SRAM clock buffer, and
   timed after the moves: a leaf that came out past the limit or gained under 3 ps went back.
-  21 of 104 leaves moved, 26 to 37 ps earlier each. On those leaves the hold buffers at the D
+  21 of 104 leaves moved, 4 to 43 ps earlier each. On those leaves the hold buffers at the D
   pins went from one a register to none (u_tile_streamer/u_in_gate leaves 0 and 1,
   u_quad_input/u_west_gate leaf 0), but the chains between each input port and its port
   buffer, which serve all of the port's registers, stayed. The tree builder, with 1,396 leaves
@@ -176,13 +179,62 @@ Branch balance by sizing (r16b1). Each of the tree builder's last-level buffers
 of the median, keeping the leaf drivers' input slew under 60 ps and leaving the buffers that
 feed an SRAM clock buffer alone: 35 size steps, and the leaf means went from 269.0-311.3 to
 269.0-310.4 ps. The spread lies above that level, between the upper branches (such as
-clkbuf_5_23_0 and clkbuf_5_22_0 named in issue 15), which sizing the last level cannot reach.
+clkbuf_5_23_0, which r14's worst setup path crossed in 101.9 ps where its sibling
+clkbuf_5_22_0 took 48.2 ps), which sizing the last level cannot reach.
 The tree stage then held 3,998 hold buffers (input port 1,954, SRAM input 30, shift path 364,
 register 1,650), 222 more than release 1.1. Balancing the upper branches by construction was
 not attempted.
 
 The correlation misses are short port paths through hold-buffer chains; none of these trials
 cut those chains, so none was taken to routing, and the correlation was not measured again.
+
+Early SRAM clocks (r16se1)
+--------------------------
+
+Release 1.1's final database, timed on its SPEF (scratch script), gives each SRAM's worst
+setup slack into its inputs and out of its read port:
+
+==============================  ===============  ===============  ===============
+SRAM                            into the inputs  hold at inputs   out of the read
+                                at SS            at FF            port at SS
+==============================  ===============  ===============  ===============
+depth bank 0                    +154.7 ps        +8.1 ps          +133.1 ps
+depth bank 1                    +106.8 ps        +7.0 ps          +121.5 ps
+depth bank 2                    +137.8 ps        +7.8 ps          +8.7 ps
+depth bank 3                    +179.2 ps        +6.1 ps          +58.5 ps
+summary mask 0, 1               +163.3, +200.1   +5.6, +9.2       +368.4, +403.7
+summary range 0, 1              +128.7, +157.5   +8.3, +5.8       +386.9, +372.8
+==============================  ===============  ===============  ===============
+
+The SRAM clock pins arrived at 288 to 317 ps at SS after the tree, about the leaves' median
+(295 ps). An SRAM clocked earlier gives its read paths the offset as extra time, takes it from
+its inputs' setup and gives it to their hold. With 107 ps of input setup at the least, about
+30 ps early leaves every input with room.
+
+r16se1 moves each SRAM clock buffer, after the tree, to the tree net whose arrival at its load
+nearest the buffer brings the pin nearest 30 ps before the median leaf, among the nets with a
+load within 30 um of the buffer and at most two SRAM buffers a net (commit 85508cb). From
+release 1.1's placed database, with both global routes resistance aware:
+
+====================================  ====================  ====================
+figure                                r16ra1                r16se1
+====================================  ====================  ====================
+SRAM clock pins at SS, tree           288-317 ps            267.5-278.5 ps
+leaf means at SS, tree                269.0-311.3 ps        269.0-311.3 ps
+tree stage end, setup / hold          +75.21 / +6.05 ps     +70.08 / +7.07 ps
+hold buffers at the tree              3,776                 3,400
+- by path: input port                 2,522                 2,749
+- by path: SRAM input                 851                   250
+- by path: shift path                 339                   340
+- by path: register                   64                    61
+after the first route, setup / hold   -17.12 / -3.68 ps     +26.56 / -3.14 ps
+global route stage end                +26.32 / +8.03 ps     +56.32 / +8.02 ps
+hold buffers added by the stage       494                   461
+cells (with taps) at the stage end    49,900                49,469
+====================================  ====================  ====================
+
+The stage ends 26.3 ps over its 30 ps floor, on u_depth_lanes/write_data[341]. Release 1.2
+builds it.
 
 Figures
 -------

@@ -31,3 +31,9 @@ r15e1,seventh RTL (r14's routed database; ECO round 1 with the SRAM chains at th
 r15e2,seventh RTL (r14's routed database; ECO round 1 of 58522b9 with inputs under 20 ps chained; runs/r15.rst),ECO 5_3_eco,20.8,0,-18.0,0,0,7467.8,56,,,,not run
 r15e3,seventh RTL (r14's routed database; ECO round 1 with no offset on changed paths; runs/r15.rst),ECO 5_3_eco,20.7,0,-19.0,0,0,,,,,,not run
 release-1.1,seventh RTL (aa3ecae; build A: make signoff from a clean checkout; build B at another path reads the same),final 6_final and sign-off (SIGNOFF PASS; see runs/release-1.1.rst),8.7,0,5.6,0,0,7313.8,56,39123,51532,328,not run
+r16o1,seventh RTL (release 1.1's placed database; port register leaves hung on earlier tree nets within 40 um; runs/r16.rst),clock tree 4_cts,73.6,0,6.8,,,7273.8,56,,49561,190,not run
+r16o2,seventh RTL (release 1.1's placed database; port register leaves moved within 25 um and timed; runs/r16.rst),clock tree 4_cts,74.8,0,4.6,,,7267.4,56,,49467,105,not run
+r16b1,seventh RTL (release 1.1's placed database; last-level tree buffers sized to the median leaf; runs/r16.rst),clock tree 4_cts,75.2,0,7.1,,,7277.1,56,,49570,88,not run
+r16f,seventh RTL (release 1.1's 5_1_grt; a last setup repair on the stage's final route; runs/r16.rst),global route 5_1_grt,-6.2,-6.2,-27.4,,,,,,,,not run
+r16ra1,seventh RTL (release 1.1's tree; both full global routes resistance aware; runs/r16.rst),global route 5_1_grt,26.3,0,8.0,0,,7303.8,56,,49900,180,not run
+release-1.2,seventh RTL (85508cb; build A: make signoff from a clean checkout; build B at another path reads the same),final 6_final and sign-off (SIGNOFF PASS; see runs/release-1.2.rst),35.3,0,5.1,0,0,7159.0,56,39123,49477,276,not run

@@ -10,80 +10,79 @@ sample in sixteen depth lanes. A tile streamer stores and reloads tiles over a
 100 C) and is built flat, from hand-written Verilog through
 OpenROAD-flow-scripts synthesis and the project's own OpenROAD Tcl stages.
 
-<img src="runs/release-1.1_routed.png" alt="routed layout, release 1.1" width="480">
+<img src="runs/release-1.2_routed.png" alt="routed layout, release 1.2" width="480">
 
 ## Status
 
-Release 1.1 is commit aa3ecae (`runs/release-1.1.rst`). One `make signoff
+Release 1.2 is commit 85508cb (`runs/release-1.2.rst`). One `make signoff
 SIGNOFF_ARGS=--record` of that commit, from a clean checkout with an empty
 build folder and HOME, ran synthesis to the verdict: the sign-off command
-reads **SIGNOFF PASS**, 28 checks passed, with setup +8.7 ps at SS and
-hold +5.6 ps at FF. A second clean build of the same commit at another path
-read the same figures at every stage, with the same netlist, the same
-databases from the clock tree on, and the same DEF and layout. `make signoff`
-ends with an error, because two own checks fail (below), so the block is
-signed off by the command but not by all of the project's own checks.
-Release 1.0 (commit de76a1c, `runs/release-1.0.rst`) was not signed off, and
-run r14 signed off a GDS and checks that came from two commits
-(`runs/r14.rst`). Figures below come from release 1.1 unless another run is
-named; the integration notes still give r14's figures where release 1.1's
-were not read.
+reads **SIGNOFF PASS**, 28 checks passed, with setup +35.3 ps at SS and hold
++5.1 ps at FF. A second clean build of the same commit at another path read
+the same figures at every stage, with the same netlist, the same databases
+and the same DEF and layout. All three stage margins are met. `make signoff`
+ends with an error, because one own check fails, the correlation (below).
+Against release 1.1 (commit aa3ecae, `runs/release-1.1.rst`), which also
+signed off, release 1.2 routes critical and clock nets on the upper layers
+and clocks the SRAMs about 30 ps before the registers' median
+(`runs/r16.rst`): the final setup slack went from +8.7 to +35.3 ps, the
+global-route margin from -6.1 to +56.3 ps, and the hold buffers from 5,874 to
+3,865. Figures below come from release 1.2 unless another run is named; the
+integration notes still give r14's figures where release 1.2's were not read.
 
-Open, each with its figure in `signoff/pending`:
+Open, with its figure in `signoff/pending`:
 
-- stage margin after global route: -6.1 ps at SS against the 30 ps floor, on
-  one endpoint (the next reads +31.7 ps); the placement and tree margins are
-  met with +9.9 and +15.2 ps over their floors;
-- correlation: 19 of the 500 worst endpoints are over 5% (mean error 1.63%,
-  worst +6.59% at a result register input from res_out_ready); the misses are
-  short port paths through chains of hold buffers.
+- correlation: 22 of the 500 worst endpoints are over 5% (mean error 2.19%,
+  worst +6.98%); nine of the ten worst are result register inputs from
+  res_out_ready, short port paths through chains of hold buffers.
 
-Known weaknesses: the block holds 5,874 hold buffers, 3,422 of them between
-registers and on shift paths, where the release aimed at hundreds; the leaf
-means still spread by 42 ps at SS, and no balancing of the tree's branches
-or offset of the port registers' clocks was tried; the final setup slack is
-+8.67 ps at SS, against +19.6 ps in r14; the ECO's SRAM input chains are
-counted on an estimate that misses where the round's electrical repair
-rebuilt the path or a neighbour's chain unloaded a shared driver (three
-trials in `runs/r15.rst`), which the second ECO round would repair and in
-release 1.1 did not need to; the placed database differs between builds in
-the mirroring of five cells, which the tree stage sets the same; one mutant
-of the frozen RTL survives, and `runs/function.rst` argues that no order the
-interface allows shows it at the ports; the Murphi model of the summary
-pipeline treats the eight use_merge copies as one register and ends at the
-merge; counter wrap, the scan capture cycle and the port reset skew are
-checked only outside CI (`make signoff`), and the skew case only on the RTL.
+Known weaknesses: the input ports hold 2,951 hold buffers (about 3.5 a port
+register), since the port's 0 ps minimum delay from the registers' mean
+arrival leaves a port buffer and its wire about 30 ps short at FF, and
+neither offsetting the port registers' clocks nor sizing the tree's last
+level cut them (`runs/r16.rst`); the leaf means spread by 42 ps at SS, from
+the tree's upper branches, which were not balanced; the tree margin is
+10.1 ps over its floor, on a path from the core reset port; the ECO's SRAM
+input chains are counted on an estimate that misses where the round's
+electrical repair rebuilt the path or a neighbour's chain unloaded a shared
+driver (`runs/r15.rst`), which the second ECO round would repair and in
+release 1.2 did not need to; one mutant of the frozen RTL survives, and
+`runs/function.rst` argues that no order the interface allows shows it at the
+ports; the Murphi model of the summary pipeline treats the eight use_merge
+copies as one register and ends at the merge; counter wrap, the scan capture
+cycle and the port reset skew are checked only outside CI (`make signoff`),
+and the skew case only on the RTL.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, from one clean checkout | release 1.1 |
-| Repeatable build | the same result each time | two clean builds at two paths: same netlist, databases from the tree on, DEF and layout | release 1.1 |
-| Clock, core | 1.0 GHz at SS | setup +8.7 ps at SS; hold +5.6 ps at FF | release 1.1 |
-| Electrical | slew 320 ps | no pin over; worst 299.5 ps at SS, under the flow's 300 ps aim | release 1.1 |
-| Placed cells | about 50,000 | 47,714 standard cells (51,532 with taps), of which 5,874 hold buffers | release 1.1 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, from one clean checkout | release 1.2 |
+| Repeatable build | the same result each time | two clean builds at two paths: same netlist, databases, DEF and layout | release 1.2 |
+| Clock, core | 1.0 GHz at SS | setup +35.3 ps at SS; hold +5.1 ps at FF | release 1.2 |
+| Electrical | slew 320 ps | no pin over; worst 298.1 ps at SS, under the flow's 300 ps aim | release 1.2 |
+| Placed cells | about 50,000 | 45,659 standard cells (49,477 with taps), of which 3,865 hold buffers | release 1.2 |
 | LANES | 16, or 8 after trial synthesis | 16 (LANES = 8 gives fewer cells, see `runs/lanes.rst`) | r4 |
-| Utilization | 52% at floorplan | 52% of a 223.02 x 111.51 um core; 56% in the final database | release 1.1 |
-| Die area (goal) | at most 26,340 um2 | 26,333 um2 (227.34 x 115.83 um) | release 1.1 |
-| SLVT share | at most 32% | 0.6% (328 cells) | release 1.1 |
-| Throughput (bench_throughput_pct) | at least 100 | 100 | release 1.1 |
-| Uncontended latency (bench_latency_cycles) | at most 12 | 9 | release 1.1 |
-| Coverage, lines and branches | 90% | passes (3 of 3 items); the percentages were not read out of this run | release 1.1 |
-| Mutants | 26 of 30, 14 of 20 | passes (2 of 2 items), one control survivor as before | release 1.1 |
-| Setup slack after placement | at least 100 ps | +109.9 ps | release 1.1 |
-| Setup slack after clock tree | at least 60 ps | +75.2 ps, hold +6.1 ps at FF | release 1.1 |
-| Setup slack after global route | at least 30 ps | -6.1 ps on one endpoint (next +31.7 ps), hold -27.4 ps at FF | release 1.1, open |
-| Estimate against extraction | within 5% | 19 of 500 endpoints over, mean error 1.63%, worst +6.59% | release 1.1, open |
-| Hold buffers | hundreds outside the port and SRAM classes | 5,874: 2,400 at input ports, 52 at SRAM inputs, 743 on shift paths, 2,679 between registers | release 1.1 |
-| Static IR drop | 3% per rail | 2.26% (15.8 mV on VSS; VDD 2.12%) | release 1.1 |
-| DRC, LVS | clean | no judged marker (89,318 markers in 17 rules that stock blocks break too); LVS passes | release 1.1 |
-| Port-register skew, clock-pin slew | 50 ps, 60 ps (54 ps aimed at) | the clocks check passes (16 of 16 items); worst register clock-pin slew 36.3 ps at TT by our own read of the routed database (r14: 58.3 ps) | release 1.1 |
-| Power | | 81.51 mW at 1 GHz on the workload | release 1.1 |
-| Scan shift and flush | every chain | all 8 chains | release 1.1 |
-| Scan capture against the RTL | every chain | all 8 chains (9,509 flops mapped; two flops that Yosys made for the result buffer's read address are shifted but not compared, `runs/r15.rst`) | release 1.1 |
-| Port reset skew (design review row F2) | no port shows it | all 8 skewed releases pass (`make reset-skew`); a release two edges late fails | release 1.1 |
-| Hand-off views | build and read back | all 12 views, read back at +8.7 ps setup and +5.6 ps hold | release 1.1 |
+| Utilization | 52% at floorplan | 52% of a 223.02 x 111.51 um core; 56% in the final database | release 1.2 |
+| Die area (goal) | at most 26,340 um2 | 26,333 um2 (227.34 x 115.83 um) | release 1.2 |
+| SLVT share | at most 32% | 0.6% (276 cells) | release 1.2 |
+| Throughput (bench_throughput_pct) | at least 100 | 100 | release 1.2 |
+| Uncontended latency (bench_latency_cycles) | at most 12 | 9 | release 1.2 |
+| Coverage, lines and branches | 90% | passes (3 of 3 items); the percentages were not read out of this run | release 1.2 |
+| Mutants | 26 of 30, 14 of 20 | passes (2 of 2 items), one control survivor as before | release 1.2 |
+| Setup slack after placement | at least 100 ps | +109.9 ps | release 1.2 |
+| Setup slack after clock tree | at least 60 ps | +70.1 ps, hold +7.1 ps at FF | release 1.2 |
+| Setup slack after global route | at least 30 ps | +56.3 ps, hold +8.0 ps at FF | release 1.2 |
+| Estimate against extraction | within 5% | 22 of 500 endpoints over, mean error 2.19%, worst +6.98% | release 1.2, open |
+| Hold buffers | hundreds outside the port and SRAM classes | 3,865; by the worst hold path through each chain 2,951 at input ports, 264 at SRAM inputs, 497 on shift paths and 153 between registers (650 outside the port and SRAM classes) | release 1.2 |
+| Static IR drop | 3% per rail | 2.26% (15.8 mV on VSS; VDD 2.12%) | release 1.2 |
+| DRC, LVS | clean | no judged marker (91,965 markers in 17 rules that stock blocks break too); LVS passes | release 1.2 |
+| Port-register skew, clock-pin slew | 50 ps, 60 ps (54 ps aimed at) | the clocks check passes (16 of 16 items): port registers within 15.1 ps of the mean, worst clock-pin slew 36.4 ps at TT; worst register clock-pin slew 36.4 ps at TT by our own read of the routed database | release 1.2 |
+| Power | | 81.32 mW at 1 GHz on the workload | release 1.2 |
+| Scan shift and flush | every chain | all 8 chains | release 1.2 |
+| Scan capture against the RTL | every chain | all 8 chains (9,509 flops mapped; two flops that Yosys made for the result buffer's read address are shifted but not compared, `runs/r15.rst`) | release 1.2 |
+| Port reset skew (design review row F2) | no port shows it | all 8 skewed releases pass (`make reset-skew`); a release two edges late fails | release 1.2 |
+| Hand-off views | build and read back | all 12 views, read back at +35.3 ps setup and +5.1 ps hold | release 1.2 |
 | Early sign-off on the placed database | passes | passes | CI |
 
 ## Building
@@ -96,7 +95,7 @@ checked only outside CI (`make signoff`), and the skew case only on the RTL.
 | `make handoff` | the views for chip integration in `build/hiz_unit/handoff`: GDS, LEF abstract, Liberty for func and shift at SS, TT and FF, netlists with and without physical cells, SPEF and SDC by mode, each read back by the tool that consumes it |
 | `make signoff` | the whole flow from a clean build, the hand-off views, the own checks (scan shift and capture, four-state reset, port reset skew, stage margins, correlation, cell count), the hold buffers by class, and `signoff run signoff/hiz_unit.toml` |
 | `make reset-skew` | the testbench on the RTL with each port reset synchronizer released one edge before and after the core's (row F2 of `doc/design_review.rst`) |
-| `make hold-classes` | hold buffers and hold endpoints by class after the tree, global route, both ECO rounds and the final stage |
+| `make hold-classes` | hold buffers by class after the tree, global route, both ECO rounds and the final stage, by their wiring and by the worst hold path through each chain |
 | `make model` | the Murphi models of the tile link and the summary pipeline |
 
 Every result goes under `build/hiz_unit`, which nothing in the repository
