@@ -29,3 +29,25 @@ bank2 turned to R0                 ``FAIL: u_depth_banks/u_bank2/u_macro is MY``
 
 The manufacturing grid of ASAP7 is the database unit (1 nm), so no macro can be placed off it;
 the gate tests it all the same, and the track test is the one that can fail.
+
+Four-state reset check
+----------------------
+
+``make xprop`` (tests/xprop) samples quad_in_ready, res_out_valid, res_out_culled,
+tile_out_valid, tile_out_last and tile_in_ready at every falling core_clk edge, and apb_pready
+and apb_pslverr at every falling apb_clk edge, from 60 ns after the resets fall. It was run on
+the RTL of commit 5d219d3 and on two bad inputs.
+
+===============================================  ===========================================================
+Input                                            What the run printed
+===============================================  ===========================================================
+RTL as committed                                 ``XPROP PASS 2000 core and 200 apb samples``
+``+reset_ns=0`` (resets never asserted)          ``XPROP FAIL tile_out_last is x at 60 ns``, ``XPROP FAIL
+                                                 apb_pready is x at 61 ns``, ``XPROP FAIL 8200 unknown
+                                                 samples``
+scratch tile_streamer without out_last's reset   ``XPROP FAIL tile_out_last is x at 60 ns``, ``XPROP FAIL
+                                                 2000 unknown samples``
+===============================================  ===========================================================
+
+Before tile_out_last was sampled, the scratch copy passed (``XPROP PASS 2000 core and 200 apb
+samples``).

@@ -102,7 +102,7 @@ end
 integer unknown_samples = 0;
 integer core_samples = 0;
 integer apb_samples = 0;
-reg [6:0] reported = 7'd0;
+reg [7:0] reported = 8'd0;
 
 task check_known(input value, input integer index, input [8*16-1:0] name);
     begin
@@ -122,6 +122,7 @@ always @(negedge core_clk) begin
         check_known(res_out_valid, 1, "res_out_valid");
         check_known(res_out_culled, 2, "res_out_culled");
         check_known(tile_out_valid, 3, "tile_out_valid");
+        check_known(tile_out_last, 7, "tile_out_last");
         check_known(tile_in_ready, 4, "tile_in_ready");
     end
 end
