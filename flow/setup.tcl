@@ -95,12 +95,14 @@ if {[file extension $stage_input] eq ".odb"} {
 write_list layers.txt [list "signal $signal_layers" "clock $clock_layers"]
 
 # Per-layer RC
-# The signal layers M2 to M7 and the estimated wires take the table that flow/rc_table.py fitted
-# to a routed run, extracted with the kit's own rules. M1, which carries only pin access, and the
-# grid's M8 and M9 get the larger of the kit's correlated value and its extraction rules:
-# resistance from the rules' RESOVER table, capacitance for a minimum-width wire between two
-# neighbours at the smallest tabulated spacing, over and under the adjacent layers. M8 and M9
-# have no kit value, and without one the drop analysis stops (PSM-0021).
+# Every value is at least the kit's own (its platform RC file), so the set-up only tightens it.
+# The signal layers M2 to M7 and the estimated wires take the larger of the kit's value and the
+# table that flow/rc_table.py fitted to a routed run, extracted with the kit's own rules, for
+# resistance and capacitance apart. M1, which carries only pin access, and the grid's M8 and M9
+# take the larger of the kit's value and its extraction rules: resistance from the rules'
+# RESOVER table, capacitance for a minimum-width wire between two neighbours at the smallest
+# tabulated spacing, over and under the adjacent layers. M8 and M9 have no kit value, and
+# without one the drop analysis stops (PSM-0021).
 set measured_file [open flow/rc_table.txt]
 set measured_rc {}
 foreach line [split [read $measured_file] \n] {
@@ -140,7 +142,8 @@ dict for {layer values} $rules_rc {
     lassign $values res cap
     if {[dict exists $measured_rc layer $layer]} {
         lassign [dict get $measured_rc layer $layer] res cap
-    } elseif {[dict exists $kit_rc $layer]} {
+    }
+    if {[dict exists $kit_rc $layer]} {
         lassign [dict get $kit_rc $layer] kit_res kit_cap
         set res [expr {max($res, $kit_res)}]
         set cap [expr {max($cap, $kit_cap)}]
@@ -154,15 +157,21 @@ foreach {command} [regexp -all -inline -line {^set_layer_rc -via .*$} $kit_rc_te
     eval $command
     lappend rc_table [lrange $command 2 end]
 }
-write_list rc_table.txt $rc_table
 
 # Estimated wires
-# Wires whose layers are not known yet take the routed run's extracted totals over the Steiner
-# length of the same nets, for signal and clock nets apart.
+# Wires whose layers are not known yet take the larger of the kit's value and the routed run's
+# extracted totals over the Steiner length of the same nets, for signal and clock nets apart.
 foreach kind {signal clock} {
     lassign [dict get $measured_rc wire $kind] res cap
+    if {![regexp "set_wire_rc -$kind -resistance (\\S+) -capacitance (\\S+)" $kit_rc_text -> kit_res kit_cap]} {
+        utl::error FLW 91 "the kit's RC file sets no $kind wire RC"
+    }
+    set res [expr {max($res, double($kit_res))}]
+    set cap [expr {max($cap, double($kit_cap))}]
     set_wire_rc -$kind -resistance $res -capacitance $cap
+    lappend rc_table [format "wire %s %.5g %.5g" $kind $res $cap]
 }
+write_list rc_table.txt $rc_table
 
 # Constraints
 # The flow times the test pins instead of holding them (see constraints/func.sdc). Once the
