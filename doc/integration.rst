@@ -145,9 +145,12 @@ so the chip may drive them from any source. The minimum length is six
 apb_clk periods, which covers the synchronizers and a register access that
 is crossing between the clocks. Either reset may be applied alone. An APB
 reset leaves the core, FUNC, CLEAR_DEPTH and the counters as they were,
-except that a register write in flight may or may not take effect. A core
-reset loses the open tile. quad_in_ready rises within 8 core cycles after
-core_rst_n is released.
+except that a register write in flight may or may not take effect, and does
+so before the reset ends. A core reset loses the open tile. quad_in_ready
+rises within 8 core cycles after core_rst_n is released. apb_clk may stop
+while no APB access is in progress, and core_clk while no quad, result,
+packet or register access is in flight. An access made while core_clk is
+stopped completes after it runs again.
 
 What the rest of the core must do
 ---------------------------------
@@ -168,7 +171,9 @@ so they must be the words that this unit stored.
 
 The APB master must not depend on the number of wait states, since every
 access crosses into the core and back. While the core is in reset, every
-access ends with apb_pslverr.
+access ends with apb_pslverr, except that one that starts within four
+apb_clk cycles before the release may instead wait for it and complete
+normally.
 
 In functional operation test_mode and scan_en are held at 0.
 

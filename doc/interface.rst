@@ -11,9 +11,14 @@ Ports
 
 All core ports are sampled and driven on the rising edge of core_clk. The
 APB ports belong to apb_clk. A transfer on a valid/ready link happens in a
-cycle in which both valid and ready are high. No ready depends on the valid
+cycle in which both valid and ready are high. An output holds valid and its
+data until the transfer, except that a core reset drops it. An input offer
+may change or be withdrawn until it is taken. No ready depends on the valid
 of its own link in the same cycle, and every ready and valid output comes
-from a register, gated low by its domain's reset.
+from a register, gated low by its domain's reset. apb_clk may stop while no
+APB access is in progress, and core_clk while no quad, result, packet or
+register access is in flight. An access made while core_clk is stopped
+completes after it runs again.
 
 .. list-table::
    :header-rows: 1
@@ -381,7 +386,8 @@ Tile commands
 -------------
 
 quad_in_op 1 and 2 are tile commands. Their fields lie in the low bits of
-quad_in_depth, and quad_in_x, quad_in_y and quad_in_coverage are ignored.
+quad_in_depth, and the other bits of quad_in_depth, quad_in_x, quad_in_y and
+quad_in_coverage are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +404,7 @@ quad_in_depth, and quad_in_x, quad_in_y and quad_in_coverage are ignored.
 
 A tile open while a tile is open, or a tile close while none is, is ignored
 and counts one error. A reserved command (op 3) is accepted, ignored and
-counts one error.
+counts one error. For quad_in_ready and for cost it counts as a tile command.
 
 At a tile open with clear, the tile's clear depth is the normalized value of
 CLEAR_DEPTH at that moment, and every depth and summary of the tile reads as
@@ -487,7 +493,7 @@ Reload
 ~~~~~~
 
 A tile open with resume sends a one-beat request on tile_out: [15:0] the tile
-number, [17:16] = 2 (reload), tile_out_last = 1. The memory system answers on
+number, [17:16] = 2 (reload), other bits 0, tile_out_last = 1. The memory system answers on
 tile_in with 544 beats, the 32 summary beats and then the 512 depth beats of
 the store packet without its header, with tile_in_last on the final beat. The
 memory system serves the requests of one tile in the order in which they
@@ -536,8 +542,11 @@ must not depend on their number.
      - STATUS
      - RO
      - 0
-     - [0] tile open, [1] store packet in progress, [2] reload in progress
-       (bit 0 may read either value while a tile open waits)
+     - [0] tile open, [1] from the acceptance of a close with store until the
+       last beat of its packet has been taken, [2] from the acceptance of an
+       open with resume until its last reload beat has been taken, each up to
+       2 core cycles late. Other bits read 0. Bits 0 and 2 may read either
+       value while a tile open waits.
    * - 0x0C
      - COUNTER_CLEAR
      - WO
@@ -576,7 +585,9 @@ must not depend on their number.
 
 Counters are 32 bits and wrap. QUADS counts at acceptance, CULLED and PASSED
 when the result is transferred on res_out, STORED at the transfer of a store
-packet's last beat and RELOADED at the last reload beat.
+packet's last beat and RELOADED at the last reload beat. ERRORS counts a
+command error or a quad with no tile open at its acceptance, and a framing
+error at its beat.
 
 An access to any other address, or a write to a read-only register, ends
 with apb_pslverr = 1 and has no effect. A read of COUNTER_CLEAR returns 0
@@ -615,7 +626,7 @@ bypassed and the pins act directly.
      - 6 apb_clk periods (60 ns), both clocks running
      - the APB interface returns to idle. FUNC, CLEAR_DEPTH, the counters
        and the core are unchanged, except that a write already in flight
-       may or may not take effect
+       may or may not take effect, and does so before the reset ends
 
 While core_rst_n is low, quad_in_ready, tile_in_ready, res_out_valid and
 tile_out_valid are low, from the moment it asserts, and no transfer happens
@@ -626,8 +637,10 @@ late, at both its assertion and its release. An access that completes within
 four apb_clk cycles after core_rst_n asserts may therefore complete normally,
 and a write that completes so is undone by the reset. An access that starts
 within four apb_clk cycles after the release may still end with
-apb_pslverr = 1. tile_out_last is 0 from the first core_clk edge after core_rst_n asserts
-until the first beat on tile_out after the reset. While apb_rst_n is
+apb_pslverr = 1. An access that starts within four apb_clk cycles before the
+release may instead wait for it and complete normally. tile_out_last is 0
+from the first core_clk edge after core_rst_n asserts until the first beat
+is offered on tile_out after the reset. While apb_rst_n is
 low, apb_pready is low. After each reset ends, the first access may be
 offered in the first cycle: quad_in_ready rises within 8 core cycles of the
 release of core_rst_n, and an APB access that starts in the first apb_clk
@@ -652,7 +665,12 @@ run out by cycle t + 5 (counting each cost from the later of that quad's own
 t + 5 and the end of the previous one), and res_out_ready is high from its
 acceptance to its result. Tile commands count as a cost of one cycle here,
 except that the waits stated under Cost and order of commands make a quad
-contended. An uncontended quad has a latency of 9 cycles with LANES = 16 and
+contended. With LANES = 16 a tested quad writes the banks two cycles after
+it starts, and no tested quad starts in that cycle: one that would waits a
+cycle and is contended. A quad is also contended when, at its acceptance,
+the unit still holds an earlier quad that res_out_ready low or a wait under
+Cost and order of commands held up, or an earlier quad that is contended in
+this way. An uncontended quad has a latency of 9 cycles with LANES = 16 and
 10 with LANES = 8, against the specification's limit of 12.
 
 The testbench's workload run prints two figures over a window of one

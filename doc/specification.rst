@@ -328,10 +328,16 @@ used in this build.
 
 A rejected quad takes one back-end slot with no bank access and moves through
 the back-end stages behind the quad ahead of it, so results stay in order.
-Mixed streams keep the exact cost. For example, with LANES = 16 the sequence
-tested, rejected, tested, tested starts in cycles 0, 1, 3 and 4 (the write of
-the first quad blocks cycle 2), and the next quad starts in cycle 7, seven
-cycles for a stated cost of 2 + 1 + 2 + 2.
+With LANES = 16 the issue stage charges a tested quad's second cycle to the
+first cycle after its read in which nothing starts, or else to its write
+cycle, in which nothing starts then. A rejected quad or a tile command needs
+no bank port, so it may start in the write cycle of a tested quad whose next
+cycle went idle. Mixed streams keep the exact cost. For example, with
+LANES = 16 the sequence tested, rejected, tested, tested starts in cycles 0,
+1, 3 and 4 (the write of the first quad blocks cycle 2), and the next quad
+starts in cycle 7, seven cycles for a stated cost of 2 + 1 + 2 + 2. A tested
+quad in cycle 0 followed by a rejected quad that arrives in cycle 2 starts
+them in cycles 0 and 2, since cycle 1 went idle.
 
 A tested quad that arrives two cycles after another tested quad finds its
 read cycle taken by that quad's write and waits one cycle, even with an
@@ -424,7 +430,10 @@ with the load of B's clear depth, and for a resumed tile every reload write.
 B's rejected quads go on, until the first tested quad of B, since results
 leave in order. The tile open command itself passes the back end at once and
 leaves the new clear depth pending, so it does not block those rejected
-quads. A tile closed with discard releases the banks at once.
+quads. A tile closed with discard releases the banks at once, as the close
+leaves the issue stage. The issue rule puts the next open at least one cycle
+behind the write of every tested quad ahead of the close, so the open takes
+the banks in its own cycle.
 
 The store packet is 545 beats: the header, 32 summary beats and 512 depth
 beats. Each bank address gives 4 x 128 = 512 bits, two beats, so the
