@@ -1,7 +1,11 @@
 // Transaction-level reference model of hiz_unit, used as the testbench scoreboard
 package hiz_model_pkg;
 
+`ifdef HIZ_LANES
+  localparam int LANES = `HIZ_LANES;
+`else
   localparam int LANES = 16;
+`endif
   localparam int TESTED_COST = 32 / LANES;
   localparam int STORE_BEATS = 545;
   localparam int RELOAD_BEATS = 544;
