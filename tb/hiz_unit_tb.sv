@@ -245,6 +245,7 @@ module hiz_unit_tb;
   longint tag_accept_cycle[int];
   longint tag_result_cycle[int];
   bit [15:0] tag_result_mask[int];
+  bit tag_tested[int];
   int store_beats_seen;
   longint store_beat_cycle[int];
   int reload_beats_seen;
@@ -662,10 +663,12 @@ module hiz_unit_tb;
       if (outstanding > stat_max_outstanding)
         stat_max_outstanding = outstanding;
       if (item.tag != 0)
-        tag_accept_cycle[item.tag] = cycle;
+        tag_tested[item.tag] = tested;
     end else begin
       stat_commands++;
     end
+    if (item.tag != 0)
+      tag_accept_cycle[item.tag] = cycle;
     if (item.op == 2'd1 || item.op == 2'd2)
       command_accepted_last_edge = 1;
     if (item.op == 2'd1 && !was_open) begin
@@ -1584,6 +1587,274 @@ module hiz_unit_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Back-end schedule
+
+  localparam int ENTRY_REJECTED = 0;
+  localparam int ENTRY_TESTED = 1;
+  localparam int ENTRY_COMMAND = 2;
+  localparam int ENTRY_STORE_CLOSE = 3;
+  localparam int BACK_END_DELAY = 5;
+  localparam int SCHEDULE_TAG = 1000;
+
+  typedef struct {
+    longint accept;
+    int kind;
+  } entry_t;
+
+  typedef struct {
+    longint start;
+    bit uncontended;
+  } slot_t;
+
+  typedef entry_t entry_list_t[$];
+  typedef slot_t slot_list_t[$];
+
+  // Stated start of each entry from an idle back end, and whether each quad
+  // is uncontended. The first tested quad of the tile after a close with
+  // store waits for the drain, which has no stated length, so it and every
+  // entry behind it get start -1 and count as contended.
+  function automatic slot_list_t count_schedule(entry_list_t entries);
+    slot_list_t slots;
+    longint free_at;
+    longint write_at;
+    bit banks_held;
+    bit unknown;
+    free_at = 0;
+    write_at = -1;
+    banks_held = 0;
+    unknown = 0;
+    /*verilator unroll_disable*/
+    foreach (entries[i]) begin
+      slot_t slot;
+      longint arrival;
+      bit tested;
+      tested = entries[i].kind == ENTRY_TESTED;
+      arrival = entries[i].accept + BACK_END_DELAY;
+      if (tested && banks_held)
+        unknown = 1;
+      slot.start = -1;
+      slot.uncontended = 0;
+      if (!unknown) begin
+        slot.start = (arrival > free_at) ? arrival : free_at;
+        slot.uncontended = slot.start == arrival;
+
+        // With 16 lanes no tested quad starts in the bank write of the tested quad before it.
+        if (tested && slot.start == write_at) begin
+          slot.start++;
+          slot.uncontended = 0;
+        end
+        if (tested && LANES == 16)
+          write_at = slot.start + 2;
+        free_at = slot.start + (tested ? TESTED_COST : 1);
+      end
+      if (entries[i].kind == ENTRY_STORE_CLOSE)
+        banks_held = 1;
+      slots.push_back(slot);
+    end
+    return slots;
+  endfunction
+
+  typedef struct {
+    int at;
+    int kind;
+    quad_item_t item;
+  } step_t;
+
+  step_t plan[$];
+  string schedule_only;
+  int schedule_runs;
+
+  function automatic void plan_quad(int at, int x, int y, bit tested);
+    step_t step;
+    step.at = at;
+    step.kind = tested ? ENTRY_TESTED : ENTRY_REJECTED;
+    step.item = make_quad(x, y, 16'hFFFF, tested ? D_0_5 : DEPTH_ONE);
+    plan.push_back(step);
+  endfunction
+
+  function automatic void plan_close(int at, bit store);
+    step_t step;
+    step.at = at;
+    step.kind = store ? ENTRY_STORE_CLOSE : ENTRY_COMMAND;
+    step.item = make_command(2'd2, 16'($urandom), store);
+    plan.push_back(step);
+  endfunction
+
+  function automatic void plan_open(int at, bit [15:0] tile);
+    step_t step;
+    step.at = at;
+    step.kind = ENTRY_COMMAND;
+    step.item = make_command(2'd1, tile, 0);
+    plan.push_back(step);
+  endfunction
+
+  function automatic string kind_name(int kind);
+    case (kind)
+      ENTRY_REJECTED: return "rejected";
+      ENTRY_TESTED: return "tested";
+      ENTRY_STORE_CLOSE: return "close with store";
+      default: return "tile command";
+    endcase
+  endfunction
+
+  // The plan runs from an idle unit with tile 1 open with clear, and cycle 0
+  // is the acceptance of its first step. Every step must be accepted in its
+  // planned cycle, and every quad that the count calls uncontended must have
+  // the stated latency. A last_latency above 0 is required of the last quad.
+  task automatic run_plan(string name, int last_latency);
+    entry_list_t entries;
+    slot_list_t slots;
+    longint base;
+    longint low_before;
+    int last;
+    if (schedule_only != "" && schedule_only != name) begin
+      plan.delete();
+      return;
+    end
+    schedule_runs++;
+
+    // idle unit, tile 1 open
+    wait_idle();
+    open_tile(16'd1, 0);
+    wait_idle();
+
+    // steps at their planned gaps
+    low_before = ready_low_cycles;
+    /*verilator unroll_disable*/
+    foreach (plan[k]) begin
+      quad_item_t item;
+      item = plan[k].item;
+      item.gap = (k == 0) ? 0 : plan[k].at - plan[k - 1].at - 1;
+      item.tag = SCHEDULE_TAG + k;
+      tag_accept_cycle.delete(item.tag);
+      tag_result_cycle.delete(item.tag);
+      tag_tested.delete(item.tag);
+      send(item);
+    end
+    wait_idle();
+    if (ready_low_cycles != low_before)
+      fail($sformatf("schedule %s: res_out_ready was low during the plan", name));
+
+    // acceptance cycles and kinds as planned
+    base = tag_accept_cycle[SCHEDULE_TAG];
+    last = -1;
+    /*verilator unroll_disable*/
+    foreach (plan[k]) begin
+      entry_t entry;
+      int tag;
+      tag = SCHEDULE_TAG + k;
+      entry.accept = tag_accept_cycle[tag] - base;
+      entry.kind = plan[k].kind;
+      if (entry.accept != plan[k].at)
+        fail($sformatf("schedule %s: step %0d (%s) accepted in cycle %0d, planned for cycle %0d",
+                       name, k, kind_name(plan[k].kind), entry.accept, plan[k].at));
+      if (plan[k].item.op == 2'd0) begin
+        if (tag_tested[tag] != (plan[k].kind == ENTRY_TESTED))
+          fail($sformatf("schedule %s: quad of step %0d is %s, planned %s", name, k,
+                         tag_tested[tag] ? "tested" : "rejected", kind_name(plan[k].kind)));
+        if (!tag_result_cycle.exists(tag))
+          fail($sformatf("schedule %s: quad of step %0d gave no result", name, k));
+        last = k;
+      end
+      entries.push_back(entry);
+    end
+
+    // latencies against the count
+    slots = count_schedule(entries);
+    /*verilator unroll_disable*/
+    foreach (plan[k]) begin
+      int tag;
+      longint latency;
+      if (plan[k].item.op != 2'd0)
+        continue;
+      tag = SCHEDULE_TAG + k;
+      latency = tag_result_cycle[tag] - tag_accept_cycle[tag];
+      $display("schedule %s: %s quad accepted in cycle %0d, result in cycle %0d, latency %0d, %s",
+               name, kind_name(plan[k].kind), entries[k].accept, entries[k].accept + latency, latency,
+               slots[k].uncontended ? $sformatf("uncontended from cycle %0d", slots[k].start) : string'("contended"));
+      if (k == last && last_latency > 0) begin
+        if (!slots[k].uncontended)
+          fail($sformatf("schedule %s: bench error, the count calls the last quad contended", name));
+        else if (latency != last_latency)
+          fail($sformatf("schedule %s: last quad has latency %0d, expected %0d", name, latency, last_latency));
+      end else if (slots[k].uncontended && latency != EXPECTED_LATENCY) begin
+        fail($sformatf("schedule %s: uncontended quad accepted in cycle %0d has latency %0d, the count states %0d",
+                       name, entries[k].accept, latency, EXPECTED_LATENCY));
+      end
+    end
+
+    // the plan's tile discarded
+    close_tile(0);
+    wait_idle();
+    plan.delete();
+  endtask
+
+  localparam int SCHEDULE_CASES = 13;
+
+  // Case 0 is a rejected quad in the bank write of a tested one. Each group of
+  // three after it is a close and open behind a tested quad, alone, and behind
+  // six quads in distinct blocks, with a rejected or a tested quad of the new
+  // tile last, first with discard and then with store.
+  function automatic void plan_case(int index, output string name, output int last_latency);
+    bit store;
+    bit tested;
+    string suffix;
+    if (index == 0) begin
+      plan_quad(0, 0, 0, 1);
+      plan_quad(2, 0, 2, 0);
+      name = "tested_rejected";
+      last_latency = (LANES == 16) ? EXPECTED_LATENCY : 0;
+      return;
+    end
+    store = (index - 1) / 6;
+    tested = ((index - 1) / 3) % 2;
+    suffix = {tested ? "tested" : "rejected", store ? "_store" : ""};
+    last_latency = (store && tested) ? 0 : EXPECTED_LATENCY;
+    case ((index - 1) % 3)
+      0: begin
+        plan_quad(0, 2, 0, 1);
+        plan_close(2, store);
+        plan_open(4, 16'd2);
+        plan_quad(6, 2, 2, tested);
+        name = {"close_open_", suffix};
+      end
+      1: begin
+        plan_close(0, store);
+        plan_open(2, 16'd2);
+        plan_quad(4, 2, 2, tested);
+        name = {"idle_close_open_", suffix};
+      end
+      default: begin
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 6; k++)
+          plan_quad(k, 2 * k, 4, k == 1 || k == 3);
+        plan_close(6, store);
+        plan_open(8, 16'd2);
+        plan_quad(10, 6, 6, tested);
+        name = {"stream_close_open_", suffix};
+        if (LANES != 16)
+          last_latency = 0;
+      end
+    endcase
+  endfunction
+
+  // +case=NAME runs one case alone
+  task automatic schedule_cases();
+    if (!$value$plusargs("case=%s", schedule_only))
+      schedule_only = "";
+    schedule_runs = 0;
+    /*verilator unroll_disable*/
+    for (int index = 0; index < SCHEDULE_CASES; index++) begin
+      string name;
+      int last_latency;
+      plan_case(index, name, last_latency);
+      run_plan(name, last_latency);
+    end
+    if (schedule_runs == 0)
+      fail($sformatf("no schedule case is named %s", schedule_only));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Runs
 
   task automatic run_workload();
@@ -1896,6 +2167,12 @@ module hiz_unit_tb;
     finish_run();
   endtask
 
+  task automatic run_schedule();
+    watchdog_ns = 100000;
+    schedule_cases();
+    finish_run();
+  endtask
+
   task automatic run_tiles();
     bit [31:0] read_data;
     int tested_tag;
@@ -1904,6 +2181,7 @@ module hiz_unit_tb;
     set_pressure(LINK_RESULT, PRESS_HIGH);
     set_pressure(LINK_STORE, PRESS_HIGH);
     set_pressure(LINK_RELOAD, PRESS_HIGH);
+    schedule_cases();
 
     // close then open back to back with clear, the store link stalled
     set_clear_depth(D_0_75);
@@ -2900,6 +3178,7 @@ module hiz_unit_tb;
       "forward": run_forward();
       "functions": run_functions();
       "tiles": run_tiles();
+      "schedule": run_schedule();
       "bursts": run_bursts();
       "registers": run_registers();
       "core_reset": run_core_reset();
