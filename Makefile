@@ -60,7 +60,7 @@ define stage
 	@grep -E '^(worst slack|tns|Design area|chain [0-9]|macros:)' $(BUILD)/logs/$(1).log || true
 endef
 
-.PHONY: all synth floorplan place model signoff function xprop ci ci-flow flow-targets early picture \
+.PHONY: all synth floorplan place model signoff function xprop lanes8 ci ci-flow flow-targets early picture \
 	scan-flush scan-capture margins correlation final-targets hold-classes reset-skew FORCE
 all: place
 
@@ -186,6 +186,10 @@ xprop:
 # Port reset synchronizers released a cycle apart from the core's, on the RTL in Verilator
 reset-skew:
 	BUILD_DIR=$(BUILD) bash tests/reset_skew/run.sh
+
+# The testbench's runs on a copy of the RTL with LANES = 8
+lanes8:
+	BUILD_DIR=$(BUILD) bash tests/lanes8/run.sh
 
 ci: function xprop ci-flow
 
