@@ -353,6 +353,7 @@ wire [15:0]  issue_coverage;
 wire [479:0] issue_depth;
 wire         issue_valid_tested;
 wire         open_fire;
+wire         discard_fire;
 wire         result_issue;
 
 quad_queue #(
@@ -391,6 +392,7 @@ quad_queue #(
     .issue_depth        (issue_depth),
     .issue_valid_tested (issue_valid_tested),
     .open_fire          (open_fire),
+    .discard_fire       (discard_fire),
     .result_issue       (result_issue)
 );
 
@@ -521,6 +523,7 @@ tile_streamer u_tile_streamer (
     .reload_mask      (reload_mask),
     .open_fire        (open_fire),
     .open_fire_resume   (issue_flag),
+    .discard_fire       (discard_fire),
     .close_arrive       (close_arrive),
     .close_arrive_store (close_arrive_store),
     .bank_ready       (bank_ready),

@@ -43,6 +43,7 @@ module quad_queue #(
     output     [479:0] issue_depth,
     output             issue_valid_tested,
     output             open_fire,
+    output             discard_fire,
     output             result_issue
 );
 
@@ -156,13 +157,18 @@ assign issue_depth = issue_entry[510:31];
 
 // Bank slots
 // A tested quad reads its bank when it fires and writes it two cycles later
-// (three with eight lanes). No entry fires in a cycle that belongs to an
-// earlier tested quad, which keeps the single bank port free for its write
-// and charges each tested quad exactly 32 / LANES cycles.
+// (three with eight lanes). With eight lanes nothing fires in the three
+// cycles after a tested quad, so its four cycles are contiguous. With sixteen
+// lanes no tested quad fires in a cycle in which a write lands, and the
+// tested quad's second cycle is the first idle cycle after it, or else its
+// write cycle, which is then held for every entry. A rejected quad or a
+// command may therefore take the write cycle of a tested quad whose next
+// cycle went idle, and the back end never runs ahead of the stated cost.
 localparam HISTORY = (LANES == 16) ? 2 : 3;
 
 reg  [HISTORY-1:0] tested_history;
 wire               slot_free;
+wire               tested_free;
 
 always @(posedge clk) begin
     if (!rst_n)
@@ -173,9 +179,26 @@ end
 
 generate
     if (LANES == 16) begin : gen_slots16
-        assign slot_free = ~tested_history[1];
+        // owed_now: a tested quad of two cycles ago whose second cycle is
+        // still owed, owed_next: the same for the tested quad of last cycle
+        reg owed_now;
+        reg owed_next;
+
+        always @(posedge clk) begin
+            if (!rst_n) begin
+                owed_now <= 1'b0;
+                owed_next <= 1'b0;
+            end else begin
+                owed_now <= owed_next & (owed_now | fire);
+                owed_next <= fire & issue_tested;
+            end
+        end
+
+        assign slot_free = ~owed_now;
+        assign tested_free = ~tested_history[1];
     end else begin : gen_slots8
         assign slot_free = ~(|tested_history);
+        assign tested_free = 1'b1;
     end
 endgenerate
 
@@ -188,7 +211,7 @@ always @(*) begin
     else if (issue_close)
         kind_ok = bank_close_ok;
     else if (issue_tested)
-        kind_ok = bank_ready & result_space;
+        kind_ok = bank_ready & tested_free & result_space;
     else if (issue_quad)
         kind_ok = result_space;
     else
@@ -199,6 +222,7 @@ assign fire = issue_valid & slot_free & kind_ok;
 assign issue_fire = fire;
 assign issue_valid_tested = issue_valid & issue_tested;
 assign open_fire = fire & issue_open;
+assign discard_fire = fire & issue_close & ~issue_flag;
 assign result_issue = fire & issue_quad;
 
 endmodule

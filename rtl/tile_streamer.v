@@ -3,8 +3,8 @@
 // header, the storing pair's 32 summary beats and, once the back end has
 // passed the close, the 512 depth beats, and a reload sends its request and
 // writes the summaries into its pair and then, once the back end has reached
-// the open, the depth into the banks. A tile open that reaches the back end
-// while the banks still wait to be read is applied when the read ends.
+// the open, the depth into the banks. A tile open passes the back end at
+// once and is applied to the banks when they are free.
 module tile_streamer (
     input          clk,
     input          rst_n,
@@ -51,6 +51,7 @@ module tile_streamer (
 
     input          open_fire,
     input          open_fire_resume,
+    input          discard_fire,
     input          close_arrive,
     input          close_arrive_store,
     output         bank_ready,
@@ -415,13 +416,17 @@ always @(posedge clk) begin
 end
 
 // Bank state
-// A tile open that fires with the banks free is applied at once. Every write
-// of the previous tile has landed by then, because its close must reach the
-// write stage before the banks are free.
-wire open_now = open_fire & ((bank_state != BANK_DRAIN) | drain_done);
+// A close with discard frees the banks as it fires. The issue rule keeps
+// the next open at least one cycle behind the write of every tested quad
+// ahead of the close, so the open's clear of the valid vector comes after
+// those writes. A close with store hands the banks to the streamer only when
+// it reaches the write stage. An open waits in open_pending until the banks
+// are free.
+wire free_now = (bank_state == BANK_FREE) | drain_done;
+wire open_now = open_fire & free_now;
 wire apply_resume = open_now ? open_fire_resume : pending_resume;
 
-assign bank_apply = open_now | (open_pending & drain_done);
+assign bank_apply = (open_fire | open_pending) & free_now;
 
 always @(posedge clk) begin
     if (open_fire)
@@ -429,26 +434,31 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    if (!rst_n) begin
-        bank_state <= BANK_FREE;
+    if (!rst_n)
         open_pending <= 1'b0;
-    end else if (bank_apply) begin
-        bank_state <= apply_resume ? BANK_RELOAD : BANK_LANES;
+    else if (bank_apply)
         open_pending <= 1'b0;
-    end else if (open_fire) begin
+    else if (open_fire)
         open_pending <= 1'b1;
-    end else if (drain_done) begin
-        bank_state <= BANK_FREE;
-    end else if (close_arrive) begin
-        bank_state <= close_arrive_store ? BANK_DRAIN : BANK_FREE;
-    end else if (reload_done) begin
-        bank_state <= BANK_LANES;
-    end
 end
 
-assign bank_ready = bank_state == BANK_LANES;
-assign bank_close_ok = bank_state == BANK_LANES;
-assign bank_open_ok = ((bank_state == BANK_FREE) | (bank_state == BANK_DRAIN)) & ~open_pending;
+always @(posedge clk) begin
+    if (!rst_n)
+        bank_state <= BANK_FREE;
+    else if (bank_apply)
+        bank_state <= apply_resume ? BANK_RELOAD : BANK_LANES;
+    else if (drain_done || discard_fire)
+        bank_state <= BANK_FREE;
+    else if (close_arrive && close_arrive_store)
+        bank_state <= BANK_DRAIN;
+    else if (reload_done)
+        bank_state <= BANK_LANES;
+end
+
+// The banks in LANES still belong to the previous tile while an open waits.
+assign bank_ready = (bank_state == BANK_LANES) & ~open_pending;
+assign bank_close_ok = (bank_state == BANK_LANES) & ~open_pending;
+assign bank_open_ok = ~open_pending;
 assign stream_owner = bank_state[1];
 
 // Output buffer
