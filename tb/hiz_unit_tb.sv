@@ -1594,6 +1594,7 @@ module hiz_unit_tb;
   localparam int ENTRY_COMMAND = 2;
   localparam int ENTRY_STORE_CLOSE = 3;
   localparam int BACK_END_DELAY = 5;
+  localparam int RESULT_DELAY = EXPECTED_LATENCY - BACK_END_DELAY;
   localparam int SCHEDULE_TAG = 1000;
 
   typedef struct {
@@ -1654,6 +1655,70 @@ module hiz_unit_tb;
     return slots;
   endfunction
 
+  // Earliest start of each entry that the stated costs allow, from an idle
+  // back end. Waits of no stated length (drains, reloads, a pending open) are
+  // left out, so no entry may start before it.
+  //
+  // With 16 lanes a tested quad's second cycle is the cycle after its read
+  // when nothing starts there, else its write cycle two cycles after the read.
+  // The entry behind a tested quad may therefore start one cycle after it, as
+  // in the specification's Back-end schedule, where tested, rejected, tested
+  // and tested quads start in cycles 0, 1, 3 and 4 and the next in 7.
+  typedef longint start_list_t[$];
+
+  function automatic start_list_t earliest_starts(entry_list_t entries);
+    start_list_t starts;
+    longint free_at;
+    longint held_at;
+    longint last_write;
+    longint earlier_write;
+    longint previous;
+    bit previous_tested;
+    free_at = 0;
+    held_at = -1;
+    last_write = -1;
+    earlier_write = -1;
+    previous = -1;
+    previous_tested = 0;
+    /*verilator unroll_disable*/
+    foreach (entries[i]) begin
+      longint start;
+      bit tested;
+      tested = entries[i].kind == ENTRY_TESTED;
+      start = entries[i].accept + BACK_END_DELAY;
+      if (start < free_at)
+        start = free_at;
+
+      // second cycle of a tested quad just ahead
+      if (LANES == 16 && previous_tested) begin
+        if (previous + 1 == held_at) begin
+          held_at = previous + 2;
+          if (start < previous + 3)
+            start = previous + 3;
+        end else if (start == previous + 1 && !(tested && (start == last_write || start == earlier_write))) begin
+          held_at = previous + 2;
+        end else if (start < previous + 2) begin
+          start = previous + 2;
+        end
+      end
+
+      // held cycles, and bank writes for tested quads
+      /*verilator unroll_disable*/
+      while (start == held_at || (tested && (start == last_write || start == earlier_write)))
+        start++;
+
+      if (tested && LANES == 16) begin
+        earlier_write = last_write;
+        last_write = start + 2;
+      end
+      free_at = start + ((tested && LANES != 16) ? TESTED_COST : 1);
+      previous = start;
+      previous_tested = tested;
+      starts.push_back(start);
+    end
+    return starts;
+  endfunction
+
   typedef struct {
     int at;
     int kind;
@@ -1699,11 +1764,14 @@ module hiz_unit_tb;
 
   // The plan runs from an idle unit with tile 1 open with clear, and cycle 0
   // is the acceptance of its first step. Every step must be accepted in its
-  // planned cycle, and every quad that the count calls uncontended must have
-  // the stated latency. A last_latency above 0 is required of the last quad.
+  // planned cycle, no quad's result may come before its earliest start and
+  // the result delay allow, and every quad that the count calls uncontended
+  // must have the stated latency. A last_latency above 0 is required of the
+  // last quad.
   task automatic run_plan(string name, int last_latency);
     entry_list_t entries;
     slot_list_t slots;
+    start_list_t starts;
     longint base;
     longint low_before;
     int last;
@@ -1759,19 +1827,25 @@ module hiz_unit_tb;
       entries.push_back(entry);
     end
 
-    // latencies against the count
+    // results against the earliest starts, latencies against the count
     slots = count_schedule(entries);
+    starts = earliest_starts(entries);
     /*verilator unroll_disable*/
     foreach (plan[k]) begin
       int tag;
       longint latency;
+      longint earliest;
       if (plan[k].item.op != 2'd0)
         continue;
       tag = SCHEDULE_TAG + k;
       latency = tag_result_cycle[tag] - tag_accept_cycle[tag];
-      $display("schedule %s: %s quad accepted in cycle %0d, result in cycle %0d, latency %0d, %s",
-               name, kind_name(plan[k].kind), entries[k].accept, entries[k].accept + latency, latency,
+      earliest = starts[k] + RESULT_DELAY;
+      $display("schedule %s: %s quad accepted in cycle %0d, result in cycle %0d (earliest %0d), latency %0d, %s",
+               name, kind_name(plan[k].kind), entries[k].accept, entries[k].accept + latency, earliest, latency,
                slots[k].uncontended ? $sformatf("uncontended from cycle %0d", slots[k].start) : string'("contended"));
+      if (entries[k].accept + latency < earliest)
+        fail($sformatf("schedule %s: %s quad of step %0d gave its result in cycle %0d, before cycle %0d, since the stated costs put its start no earlier than cycle %0d",
+                       name, kind_name(plan[k].kind), k, entries[k].accept + latency, earliest, starts[k]));
       if (k == last && last_latency > 0) begin
         if (!slots[k].uncontended)
           fail($sformatf("schedule %s: bench error, the count calls the last quad contended", name));
