@@ -1863,12 +1863,14 @@ module hiz_unit_tb;
     plan.delete();
   endtask
 
-  localparam int SCHEDULE_CASES = 13;
+  localparam int SCHEDULE_CASES = 15;
 
   // Case 0 is a rejected quad in the bank write of a tested one. Each group of
   // three after it is a close and open behind a tested quad, alone, and behind
   // six quads in distinct blocks, with a rejected or a tested quad of the new
-  // tile last, first with discard and then with store.
+  // tile last, first with discard and then with store. The last two back up
+  // the issue stage behind a pair of tested quads, one with a rejected quad
+  // next and one with a close.
   function automatic void plan_case(int index, output string name, output int last_latency);
     bit store;
     bit tested;
@@ -1880,6 +1882,31 @@ module hiz_unit_tb;
       last_latency = (LANES == 16) ? EXPECTED_LATENCY : 0;
       return;
     end
+
+    // pairs of tested quads
+    // Commands keep quad_in_ready low for a cycle after them, which takes one
+    // cycle out of the backlog each, so the close comes behind four tested
+    // quads to leave the last quad a cycle of backlog after the open.
+    if (index == 13) begin
+      plan_quad(0, 4, 8, 1);
+      plan_quad(1, 6, 8, 1);
+      plan_quad(2, 4, 10, 0);
+      name = "tested_tested_rejected";
+      last_latency = 0;
+      return;
+    end
+    if (index == 14) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++)
+        plan_quad(k, 8 + 2 * k, 12, 1);
+      plan_close(4, 0);
+      plan_open(6, 16'd2);
+      plan_quad(8, 8, 14, 0);
+      name = "tested_tested_close";
+      last_latency = 0;
+      return;
+    end
+
     store = (index - 1) / 6;
     tested = ((index - 1) / 3) % 2;
     suffix = {tested ? "tested" : "rejected", store ? "_store" : ""};
