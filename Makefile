@@ -139,7 +139,7 @@ model:
 
 # Own checks on the final layout
 # Each covers a target that the sign-off command does not measure.
-OWN_CHECKS = scan-flush scan-capture margins correlation final-targets xprop reset-skew
+OWN_CHECKS = scan-flush scan-capture margins correlation final-targets xprop lanes8 reset-skew
 
 scan-flush: $(BUILD)/6_final.gds
 	BUILD_DIR=$(BUILD) bash tests/scan/run.sh $(BUILD)/6_final.odb 2>&1 | tee $(BUILD)/logs/scan_flush.log
@@ -191,7 +191,7 @@ reset-skew:
 lanes8:
 	BUILD_DIR=$(BUILD) bash tests/lanes8/run.sh
 
-ci: function xprop ci-flow
+ci: function xprop lanes8 ci-flow
 
 # Clock tree, routing, the final database and the hand-off views
 -include flow/backend.mk

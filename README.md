@@ -89,11 +89,11 @@ and the skew case only on the RTL.
 
 | Command | What it builds |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: `signoff run` on lock, design and bench, the flow through placement with the project's flow checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command, which `.ci/run` calls: `signoff run` on lock, design, bench, coverage and mutants, the four-state reset check, the testbench with LANES = 8, the flow through placement with the project's flow checks, and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | synthesis, floorplan and grid, placement with scan stitching and repair |
 | `make cts`, `make route`, `make eco`, `make final` | clock tree, global and detailed routing, repair on the routed database, fill, extraction and GDS |
 | `make handoff` | the views for chip integration in `build/hiz_unit/handoff`: GDS, LEF abstract, Liberty for func and shift at SS, TT and FF, netlists with and without physical cells, SPEF and SDC by mode, each read back by the tool that consumes it |
-| `make signoff` | the whole flow from a clean build, the hand-off views, the own checks (scan shift and capture, four-state reset, port reset skew, stage margins, correlation, cell count), the hold buffers by class, and `signoff run signoff/hiz_unit.toml` |
+| `make signoff` | the whole flow from a clean build, the hand-off views, the own checks (scan shift and capture, four-state reset, the testbench with LANES = 8, port reset skew, stage margins, correlation, cell count), the hold buffers by class, and `signoff run signoff/hiz_unit.toml` |
 | `make reset-skew` | the testbench on the RTL with each port reset synchronizer released one edge before and after the core's (row F2 of `doc/design_review.rst`) |
 | `make lanes8` | the testbench's twelve runs on a copy of the RTL with LANES = 8, in Verilator (`tests/lanes8/run.sh +test=schedule` runs the back-end schedule cases alone) |
 | `make hold-classes` | hold buffers by class after the tree, global route, both ECO rounds and the final stage, by their wiring and by the worst hold path through each chain |
