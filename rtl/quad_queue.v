@@ -179,19 +179,16 @@ end
 
 generate
     if (LANES == 16) begin : gen_slots16
-        // owed_now: a tested quad of two cycles ago whose second cycle is
-        // still owed, owed_next: the same for the tested quad of last cycle
+        // owed_now marks a tested quad of two cycles ago whose second cycle
+        // is still owed. The one of last cycle is tested_history[0], and it
+        // keeps its cycle owed unless the cycle after it went idle.
         reg owed_now;
-        reg owed_next;
 
         always @(posedge clk) begin
-            if (!rst_n) begin
+            if (!rst_n)
                 owed_now <= 1'b0;
-                owed_next <= 1'b0;
-            end else begin
-                owed_now <= owed_next & (owed_now | fire);
-                owed_next <= fire & issue_tested;
-            end
+            else
+                owed_now <= tested_history[0] & (owed_now | fire);
         end
 
         assign slot_free = ~owed_now;
