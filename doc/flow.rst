@@ -111,8 +111,10 @@ The SRAM macros have one typical view, which is read into both corners.
      - signals M2 to M7, clocks M4 to M7, M8 and M9 for the grid only
      - the specification's layer rule. M1 carries pin access only
    * - per-layer RC
-     - the table below
-     - measured on our own routing with the kit's extraction rules
+     - the larger of the kit's value and the table below, for resistance
+       and capacitance apart
+     - the set-up only tightens the kit. The table, measured on our own
+       routing with the kit's extraction rules, raises it where it is higher
    * - slew
      - ``set_max_transition 300`` on the design in every stage
      - the repairs keep 20 ps under the kit's 320 ps, which sign-off reads on
@@ -222,21 +224,19 @@ set the values.
      - 51.4
      - 0.145
 
-M1, M8 and M9 carry no estimated signal wire, so they keep what the set-up
-gave them before: the larger of the kit's correlated value and its
-extraction rules. Up to r8 every layer took that larger value, and the wires
-took the kit's own estimate or the mean of the rules, whichever was larger.
-The measured table is lower in capacitance on every layer and for signal
-wires, because the rules' worst case assumes two neighbours at minimum
-spacing along the whole wire. It is higher in resistance on M3 to M5, and much higher for the
+M1, M8 and M9 carry no estimated signal wire, so they take the larger of
+the kit's value and its extraction rules. On M2 to M7 and for the two wires
+the set-up takes the larger of the kit's value and the table, so the kit's
+value stands where the table is lower: on M2 (46.2 ohm/um, 0.185 fF/um), on
+M6 (11.9 ohm/um, 0.176 fF/um), for M7's resistance (12.5 ohm/um) and for the
+clock wire's resistance (51.4 ohm/um). The table is higher in resistance on
+M3 to M5, in capacitance on M3, M4, M5 and M7, and much higher for the
 signal wire, which carries the pin access vias and the detour of the route
 over the Steiner tree. A first version of the ``wire`` rows, the extracted
 totals over the total Steiner length, gave 69.1 ohm/um, since short nets
 with their via stacks weigh as much there as long ones, and read the
-placement margin on r8 at -87.9 ps. We accept values below the kit's correlated ones
-because sign-off extracts with the same rules, so the table follows what
-sign-off will see, and the stage floors, not inflated wires, carry the
-margin. The release run's table will replace r8's.
+placement margin on r8 at -87.9 ps. Each stage writes the values it used to
+``setup/rc_table.txt`` in the build folder.
 
 Estimates in the flow
 ~~~~~~~~~~~~~~~~~~~~~
