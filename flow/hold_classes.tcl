@@ -280,7 +280,11 @@ foreach entry $heads {
     set by_path [lindex [dict get $head_names [$inst getName]] 0]
     if {$by_path eq ""} {
         incr alone
-        set pin [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] -filter "direction == output"]
+        # Database names keep the netlist's escapes (gen_lane\[5\]), and a pattern needs each bracket escaped once.
+        set pin [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} [$inst getName]]]] -filter "direction == output"]
+        if {[llength $pin] != 1} {
+            utl::error FLW 85 "no single output pin found on [$inst getName]"
+        }
         set paths [find_timing_paths -through $pin -path_delay min -corner fast -group_path_count 1 -endpoint_path_count 1]
         set by_path [expr {[llength $paths] ? [path_class [lindex $paths 0]] : "none"}]
     }
