@@ -317,7 +317,7 @@ and Correlation.
 
 .. list-table:: Stage margins (flow/checks/margins.tcl), setup at SS and hold at FF
    :header-rows: 1
-   :widths: 12 16 7 11 11 11 11 11 11
+   :widths: 12 16 7 10 10 10 10 10 10 10
 
    * - After
      - Estimate
@@ -328,6 +328,7 @@ and Correlation.
      - r14
      - release 1.1
      - release 1.2
+     - release 1.3
    * - placement
      - placement, ideal clocks
      - 100 ps
@@ -337,6 +338,7 @@ and Correlation.
      - +100.8, -2.2 ps
      - +109.9, -2.8 ps
      - +109.9, -2.8 ps
+     - +100.6, -2.5 ps
    * - clock tree
      - placement, propagated
      - 60 ps
@@ -346,6 +348,7 @@ and Correlation.
      - +67.5, +4.1 ps
      - +75.2, +6.1 ps
      - +70.1, +7.1 ps
+     - +73.6, +7.1 ps
    * - global route
      - global route
      - 30 ps
@@ -355,6 +358,7 @@ and Correlation.
      - +36.7, -14.3 ps
      - -6.1, -27.4 ps
      - +56.3, +8.0 ps
+     - +39.2, +8.0 ps
 
 The global-route margin is met from release 1.0 on, since the stage repairs
 again after its second full route. Up to release 1.0 the repairs after
@@ -392,13 +396,23 @@ less than release 1.1's: its worst endpoint is now a path from the core reset
 port into u_depth_banks/valid[85] (+70.1 ps, +81.4 ps in release 1.1), which
 the stage's repair, aiming at 70 ps, left at its aim.
 
+Release 1.3 meets all three margins with the kit's RC as a floor of the
+set-up, the placement one by 0.6 ps. The global route margin fell to +39.2
+ps, since the estimate now puts the kit's higher resistance and capacitance
+on M2 and M6 (``runs/r17.rst``). In its global route stage the incremental
+route after the electrical repair read the tree 160 ps late on two nets, and
+the hold repair inserted about 3,800 buffers before the second route
+restored it (``runs/release-1.3.rst``).
+
 On release 1.1 the estimate misses the target on 19 endpoints (mean error
 1.63%, worst +6.59%), result register inputs from res_out_ready read slow,
 which is the same class of short port path as before. On release 1.2 it
 misses on 22 (mean error 2.19%, signed -1.39%, worst +6.98% at
 u_apb_registers/event_passed[3]); nine of the ten worst are result register
 inputs, read 6.5 to 7.0% slow, and the worst path of the block reads 55.6 ps
-on the estimate against 35.3 ps extracted.
+on the estimate against 35.3 ps extracted. On release 1.3, with the kit's RC
+as a floor, it misses on 29 (mean error 1.37%, signed +0.75%, worst +7.60%
+at u_result_output/out_mask[2]), and the estimate reads slow on average.
 
 On r14 the estimate misses the target on 20 endpoints (mean error 2.04%,
 worst +9.95% at tile_in_ready), all read slow, on paths from res_out_ready,

@@ -111,8 +111,9 @@ The insertion delay is the mean clock arrival at the block's registers,
 measured from the clock pin on r14's extracted database in func mode. On
 release 1.1's database the means are 271.9 ps at SS and 172.3 ps at FF for
 core_clk, and 70.9 ps and 42.5 ps for apb_clk, and on release 1.2's 245.8 ps
-and 149.5 ps for core_clk and 71.1 ps and 42.5 ps for apb_clk, as their
-hand-off SDC heads give them. Release 1.2 routes its clock trunks on the
+and 149.5 ps for core_clk and 71.1 ps and 42.5 ps for apb_clk, and on
+release 1.3's 250.5 ps and 153.3 ps for core_clk and 70.9 ps and 42.5 ps for
+apb_clk, as their hand-off SDC heads give them. Release 1.2 routes its clock trunks on the
 upper layers, which took about 25 ps off core_clk's insertion at SS.
 The figures in parentheses are the earliest and latest rising arrival, as
 the Liberty models carry them in their clock-tree-path arcs. The port budgets below count

@@ -37,3 +37,5 @@ r16b1,seventh RTL (release 1.1's placed database; last-level tree buffers sized 
 r16f,seventh RTL (release 1.1's 5_1_grt; a last setup repair on the stage's final route; runs/r16.rst),global route 5_1_grt,-6.2,-6.2,-27.4,,,,,,,,not run
 r16ra1,seventh RTL (release 1.1's tree; both full global routes resistance aware; runs/r16.rst),global route 5_1_grt,26.3,0,8.0,0,,7303.8,56,,49900,180,not run
 release-1.2,seventh RTL (85508cb; build A: make signoff from a clean checkout; build B at another path reads the same),final 6_final and sign-off (SIGNOFF PASS; see runs/release-1.2.rst),35.3,0,5.1,0,0,7159.0,56,39123,49477,276,not run
+r17,eighth RTL (41bdefe; back-end schedule and the kit's RC as a floor; runs/r17.rst),final 6_final and sign-off (SIGNOFF FAIL on record; scan capture failed),34.8,0,5.2,0,0,7164.3,56,39083,49668,289,not run
+release-1.3,ninth RTL (18a7fea; build A: make signoff from a clean checkout; build B at another path),final 6_final and sign-off (SIGNOFF PASS; see runs/release-1.3.rst),36.6,0,5.0,0,0,7423.1,57,39278,53091,1270,not run

@@ -10,79 +10,107 @@ sample in sixteen depth lanes. A tile streamer stores and reloads tiles over a
 100 C) and is built flat, from hand-written Verilog through
 OpenROAD-flow-scripts synthesis and the project's own OpenROAD Tcl stages.
 
-<img src="runs/release-1.2_routed.png" alt="routed layout, release 1.2" width="480">
+<img src="runs/release-1.3_routed.png" alt="routed layout, release 1.3" width="480">
 
 ## Status
 
-Release 1.2 is commit 85508cb (`runs/release-1.2.rst`). One `make signoff
+Release 1.3 is commit 18a7fea (`runs/release-1.3.rst`). One `make signoff
 SIGNOFF_ARGS=--record` of that commit, from a clean checkout with an empty
 build folder and HOME, ran synthesis to the verdict: the sign-off command
-reads **SIGNOFF PASS**, 28 checks passed, with setup +35.3 ps at SS and hold
-+5.1 ps at FF. A second clean build of the same commit at another path read
-the same figures at every stage, with the same netlist, the same databases
-and the same DEF and layout. All three stage margins are met. `make signoff`
-ends with an error, because one own check fails, the correlation (below).
-Against release 1.1 (commit aa3ecae, `runs/release-1.1.rst`), which also
-signed off, release 1.2 routes critical and clock nets on the upper layers
-and clocks the SRAMs about 30 ps before the registers' median
-(`runs/r16.rst`): the final setup slack went from +8.7 to +35.3 ps, the
-global-route margin from -6.1 to +56.3 ps, and the hold buffers from 5,874 to
-3,865. Figures below come from release 1.2 unless another run is named; the
-integration notes still give r14's figures where release 1.2's were not read.
+reads **SIGNOFF PASS**, 28 checks passed, with setup +36.6 ps at SS and hold
++5.0 ps at FF. Both are estimates, since the worst paths start or end at a
+depth bank, whose timing views are typical only. All three stage margins are
+met, the placement margin by 0.6 ps. `make signoff` ends with an error,
+because two own checks fail: the correlation (below), and `make
+hold-classes`, whose script stopped on an escaped cell name and was mended
+in commit 0c94970, which then read build A's databases.
+A second clean build of the same commit at another path read the same
+figures at every stage and gave the same netlist, placed database, final
+DEF, Verilog and layout.
+
+Against release 1.2 (commit 85508cb, `runs/release-1.2.rst`), which also
+signed off, release 1.3 mends two back-end faults that held quads past the
+interface's Performance count: with LANES = 16 a rejected quad or a tile
+command now takes a tested quad's write cycle when the cycle after the read
+went idle, and a tile open passes the issue stage at once and waits for the
+banks in a pending register, so a close with discard frees them as it
+fires. The technology set-up now takes the larger of the kit's value and the
+fitted table for every layer's and estimated wire's resistance and
+capacitance, so it never runs below the kit. The testbench checks the
+back-end schedule against the interface's count in both builds, and `make
+ci` and `make signoff` run it with LANES = 8 (`runs/r17.rst`). Figures below
+come from release 1.3, build A, unless another run is named; the
+integration notes still give release 1.2's and r14's clock figures.
 
 Open, with its figure in `signoff/pending`:
 
-- correlation: 22 of the 500 worst endpoints are over 5% (mean error 2.19%,
-  worst +6.98%); nine of the ten worst are result register inputs from
-  res_out_ready, short port paths through chains of hold buffers.
+- correlation: 29 of the 500 worst endpoints are over 5% (mean error 1.37%,
+  signed +0.75%, worst +7.60% at a result output register). With the kit's
+  RC as a floor the estimate reads slow on average, and the RC set-up can
+  no longer be lowered to follow extraction.
+- hold buffers: 7,208, of which 3,732 lie outside the port and SRAM classes
+  by the worst hold path through each chain, against an aim of hundreds,
+  from the global route stage's hold repair (Known weaknesses).
 
-Known weaknesses: the input ports hold 2,951 hold buffers (about 3.5 a port
-register), since the port's 0 ps minimum delay from the registers' mean
-arrival leaves a port buffer and its wire about 30 ps short at FF, and
-neither offsetting the port registers' clocks nor sizing the tree's last
-level cut them (`runs/r16.rst`); the leaf means spread by 42 ps at SS, from
-the tree's upper branches, which were not balanced; the tree margin is
-10.1 ps over its floor, on a path from the core reset port; the ECO's SRAM
-input chains are counted on an estimate that misses where the round's
-electrical repair rebuilt the path or a neighbour's chain unloaded a shared
-driver (`runs/r15.rst`), which the second ECO round would repair and in
-release 1.2 did not need to; one mutant of the frozen RTL survives, and
-`runs/function.rst` argues that no order the interface allows shows it at the
-ports; the Murphi model of the summary pipeline treats the eight use_merge
-copies as one register and ends at the merge; counter wrap, the scan capture
-cycle and the port reset skew are checked only outside CI (`make signoff`),
-and the skew case only on the RTL.
+Known weaknesses: the global route stage's incremental route after its
+electrical repair, which is not resistance aware, put two clock tree nets
+at 112 to 122 ps, and the hold repair inserted about 3,800 buffers against
+that reading before the stage's second route restored the tree, so the
+hold buffers stand well above what the final tree needs; a full
+resistance-aware route in its place, replayed on build A's database, read
+-0.4 ps hold instead of -156.8 ps, and is not in the flow yet
+(`runs/release-1.3.rst`); the placement margin is 0.6 ps over its floor; the input
+ports hold most of the remaining hold buffers, since the port's 0 ps
+minimum delay from the registers' mean arrival leaves a port buffer and its
+wire about 30 ps short at FF (`runs/r16.rst`); the leaf means spread by
+60 ps at SS after the tree, from the tree's upper branches, which were not
+balanced; the ECO's SRAM input chains are counted on an estimate that
+misses where the round's electrical repair rebuilt the path
+(`runs/r15.rst`); one mutant of the frozen RTL survives, and
+`runs/function.rst` argues that no order the interface allows shows it at
+the ports; the Murphi model of the tile link keeps a tile open at the head
+of the back-end queue until the banks are free, where the RTL lets it pass
+and wait in a pending register, and it was not run again; the model of the
+summary pipeline treats the eight use_merge copies as one register and ends
+at the merge; the workload's throughput figure reads 100.19 with LANES = 8,
+over the stated cost, because its window is counted between acceptances,
+while the results leave at exactly the stated cost; counter wrap, the scan
+capture cycle and the port reset skew are checked only outside CI (`make
+signoff`), and the skew case only on the RTL.
 
 ## Targets and results
 
+Figures marked (estimate) rest on the macros' typical-only timing views or
+on their abstract powers.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, from one clean checkout | release 1.2 |
-| Repeatable build | the same result each time | two clean builds at two paths: same netlist, databases, DEF and layout | release 1.2 |
-| Clock, core | 1.0 GHz at SS | setup +35.3 ps at SS; hold +5.1 ps at FF | release 1.2 |
-| Electrical | slew 320 ps | no pin over; worst 298.1 ps at SS, under the flow's 300 ps aim | release 1.2 |
-| Placed cells | about 50,000 | 45,659 standard cells (49,477 with taps), of which 3,865 hold buffers | release 1.2 |
-| LANES | 16, or 8 after trial synthesis | 16 (LANES = 8 gives fewer cells, see `runs/lanes.rst`) | r4 |
-| Utilization | 52% at floorplan | 52% of a 223.02 x 111.51 um core; 56% in the final database | release 1.2 |
-| Die area (goal) | at most 26,340 um2 | 26,333 um2 (227.34 x 115.83 um) | release 1.2 |
-| SLVT share | at most 32% | 0.6% (276 cells) | release 1.2 |
-| Throughput (bench_throughput_pct) | at least 100 | 100 | release 1.2 |
-| Uncontended latency (bench_latency_cycles) | at most 12 | 9 | release 1.2 |
-| Coverage, lines and branches | 90% | passes (3 of 3 items); the percentages were not read out of this run | release 1.2 |
-| Mutants | 26 of 30, 14 of 20 | passes (2 of 2 items), one control survivor as before | release 1.2 |
-| Setup slack after placement | at least 100 ps | +109.9 ps | release 1.2 |
-| Setup slack after clock tree | at least 60 ps | +70.1 ps, hold +7.1 ps at FF | release 1.2 |
-| Setup slack after global route | at least 30 ps | +56.3 ps, hold +8.0 ps at FF | release 1.2 |
-| Estimate against extraction | within 5% | 22 of 500 endpoints over, mean error 2.19%, worst +6.98% | release 1.2, open |
-| Hold buffers | hundreds outside the port and SRAM classes | 3,865; by the worst hold path through each chain 2,951 at input ports, 264 at SRAM inputs, 497 on shift paths and 153 between registers (650 outside the port and SRAM classes) | release 1.2 |
-| Static IR drop | 3% per rail | 2.26% (15.8 mV on VSS; VDD 2.12%) | release 1.2 |
-| DRC, LVS | clean | no judged marker (91,965 markers in 17 rules that stock blocks break too); LVS passes | release 1.2 |
-| Port-register skew, clock-pin slew | 50 ps, 60 ps (54 ps aimed at) | the clocks check passes (16 of 16 items): port registers within 15.1 ps of the mean, worst clock-pin slew 36.4 ps at TT; worst register clock-pin slew 36.4 ps at TT by our own read of the routed database | release 1.2 |
-| Power | | 81.32 mW at 1 GHz on the workload | release 1.2 |
-| Scan shift and flush | every chain | all 8 chains | release 1.2 |
-| Scan capture against the RTL | every chain | all 8 chains (9,509 flops mapped; two flops that Yosys made for the result buffer's read address are shifted but not compared, `runs/r15.rst`) | release 1.2 |
-| Port reset skew (design review row F2) | no port shows it | all 8 skewed releases pass (`make reset-skew`); a release two edges late fails | release 1.2 |
-| Hand-off views | build and read back | all 12 views, read back at +35.3 ps setup and +5.1 ps hold | release 1.2 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, from one clean checkout | release 1.3 |
+| Repeatable build | the same result each time | two clean builds at two paths: same netlist, placed database, figures, final DEF, Verilog and layout (the databases from the tree on differ as files, in one cell's mirroring at the tree) | release 1.3 |
+| Clock, core | 1.0 GHz at SS | setup +36.6 ps at SS; hold +5.0 ps at FF (estimate) | release 1.3 |
+| Electrical | slew 320 ps | no pin over; worst 297.4 ps at SS, under the flow's 300 ps aim | release 1.3 |
+| Placed cells | about 50,000 | 49,273 standard cells (53,091 with taps) | release 1.3 |
+| LANES | 16, or 8 after trial synthesis | 16 (LANES = 8 gives fewer cells, see `runs/lanes.rst`); the testbench passes in both builds | r4, release 1.3 |
+| Utilization | 52% at floorplan | 52% of a 223.02 x 111.51 um core; 57% in the final database | release 1.3 |
+| Die area (goal) | at most 26,340 um2 | 26,333 um2 (227.34 x 115.83 um) | release 1.3 |
+| SLVT share | at most 32% | 2.6% (1,270 cells) | release 1.3 |
+| Throughput (bench_throughput_pct) | at least 100 | 100 | release 1.3 |
+| Uncontended latency (bench_latency_cycles) | at most 12 | 9; the schedule cases give 9 (LANES = 16) and 10 (LANES = 8) wherever the interface's count calls a quad uncontended | release 1.3 |
+| Coverage, lines and branches | 90% | lines 99.7% (724 of 726), branches 99.2% (388 of 391) | release 1.3 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; one control survivor as before | release 1.3 |
+| Setup slack after placement | at least 100 ps | +100.6 ps | release 1.3 |
+| Setup slack after clock tree | at least 60 ps | +73.6 ps, hold +7.1 ps at FF | release 1.3 |
+| Setup slack after global route | at least 30 ps | +39.2 ps, hold +8.0 ps at FF | release 1.3 |
+| Estimate against extraction | within 5% | 29 of 500 endpoints over, mean error 1.37%, worst +7.60% | release 1.3, open |
+| Hold buffers | hundreds outside the port and SRAM classes | missed: 7,208; by the worst hold path through each chain 2,668 at input ports, 808 at SRAM inputs, 710 on shift paths and 3,022 between registers (3,732 outside the port and SRAM classes), after the global route stage's hold repair (see Known weaknesses) | release 1.3 |
+| Static IR drop | 3% per rail | 2.29% (16.0 mV on VSS; VDD 2.12%) (estimate) | release 1.3 |
+| DRC, LVS | clean | no judged marker (93,852 markers in 17 rules that stock blocks break too); LVS passes | release 1.3 |
+| Port-register skew, clock-pin slew | 50 ps, 60 ps (54 ps aimed at) | the clocks check passes (16 of 16 items): port registers within 20.8 ps of the mean, worst clock-pin slew 34.6 ps at TT | release 1.3 |
+| Power | | 81.45 mW at 1 GHz on the workload (estimate) | release 1.3 |
+| Scan shift and flush | every chain | all 8 chains | release 1.3 |
+| Scan capture against the RTL | every chain | all 8 chains (9,510 flops mapped; two flops that Yosys made for the result buffer's read address are shifted but not compared, `runs/r15.rst`) | release 1.3 |
+| Port reset skew (design review row F2) | no port shows it | all 8 skewed releases pass (`make reset-skew`) | release 1.3 |
+| Hand-off views | build and read back | all views built, 10 of 10 read-back checks pass, func timing read back at +36.6 ps setup and +5.0 ps hold | release 1.3 |
 | Early sign-off on the placed database | passes | passes | CI |
 
 ## Building
