@@ -309,13 +309,14 @@ pattern. The pattern leaves the east 45 um of the block without a point, so
 bank3 has the highest drop of the banks. A chip that can add a point on each
 rail near x = 205 um would lower it.
 
-Each copy takes 81.1 mW at 1 GHz on the workload (run r14's sign-off,
+Power and drop are estimates, since the macros' powers are abstract. Each
+copy takes 81.1 mW at 1 GHz on the workload (run r14's sign-off,
 0.7 V), 65.5 mW of it in the macros (the specification's 32 mW
 and the macros' own Liberty power), and draws 116 mA. Eight copies take
 about 0.65 W. From the 16 points above r14's database drops 2.26% (15.8 mV)
 at its worst, so the block uses three quarters of the 3% limit. Release
 1.1's sign-off reads 81.5 mW and the same 2.26% drop, release 1.2's 81.3 mW
-and 2.26%.
+and 2.26%, and release 1.3's 81.5 mW and 2.29%.
 
 
 Hand-off views
@@ -361,8 +362,10 @@ On run r14's final database every read-back passes. OpenSTA on the
 hand-off netlist, SPEF and func SDC gives a worst setup slack of +19.6 ps at
 SS and a worst hold slack of +5.0 ps at FF, the figures of that run's
 sign-off. On release 1.1's every read-back passes too, at +8.7 ps setup at
-SS and +5.6 ps hold at FF, and on release 1.2's at +35.3 ps setup at SS and
-+5.1 ps hold at FF. Not yet tried are a chip placement with the abstract, a flat timing run of the
+SS and +5.6 ps hold at FF, on release 1.2's at +35.3 ps setup at SS and
++5.1 ps hold at FF, and on release 1.3's at +36.6 ps and +5.0 ps. The
+release figures are estimates, since their worst paths start or end at a
+depth bank, whose timing views are typical only. Not yet tried are a chip placement with the abstract, a flat timing run of the
 block inside a chip against its models, and a GDS merge with real macro
 layouts.
 

@@ -15,7 +15,8 @@ fixed 8 threads, side by side on one machine:
   ``make hold-classes`` after the correlation check had failed, and ``make final-picture``.
 
 Build A's sign-off command reads **SIGNOFF PASS**, 28 checks passed, with setup +35.3 ps at SS
-and hold +5.1 ps at FF (``runs/release-1.2_signoff.txt``). ``make signoff`` ends with an
+and hold +5.1 ps at FF (``runs/release-1.2_signoff.txt``), both estimates, since the worst
+paths start or end at a depth bank, whose timing views are typical only. ``make signoff`` ends with an
 error, because one own check fails, the correlation, which stands in ``signoff/pending``. All
 three stage margins are met, each at least 9.9 ps over its floor in both builds.
 
@@ -93,12 +94,13 @@ Check                          Build A
 sign-off command               SIGNOFF PASS, 28 passed; not applicable: frozen, antenna, rebuilt,
                                levels, faults, record
 setup at SS, hold at FF        +35.3 ps (u_depth_lanes/write_data[341], from bank 2's read port),
-                               +5.1 ps (write_data[441] into bank 3's macro)
+                               +5.1 ps (write_data[441] into bank 3's macro), estimates
 worst data slew                298.1 ps at SS (u_depth_banks/_2825_/A2), against 320 ps
 clock-pin slew, port skew      clocks check 16 of 16; 36.4 ps at TT at worst
                                (u_depth_banks/clear_depth[11]); port registers within 15.1 ps of
                                the mean at SS, 12.3 at TT and 10.8 at FF, against 50 ps
-power, IR drop                 81.32 mW on the workload; 2.26% on VSS, 2.12% on VDD
+power, IR drop                 81.32 mW on the workload; 2.26% on VSS, 2.12% on VDD (estimates:
+                               the macros' powers are abstract)
 DRC, LVS                       no judged marker (91,965 markers in 17 rules that stock blocks break
                                too); LVS passes
 hand-off views                 12 of 12 built and read back; +35.3 ps setup, +5.1 ps hold
