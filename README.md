@@ -40,7 +40,8 @@ capacitance, so it never runs below the kit. The testbench checks the
 back-end schedule against the interface's count in both builds, and `make
 ci` and `make signoff` run it with LANES = 8 (`runs/r17.rst`). Figures below
 come from release 1.3, build A, unless another run is named; the
-integration notes still give release 1.2's and r14's clock figures.
+integration notes still give r14's figures where release 1.3's were not
+read.
 
 Open, with its figure in `signoff/pending`:
 
@@ -60,7 +61,7 @@ hold buffers stand well above what the final tree needs; a full
 resistance-aware route in its place, replayed on build A's database, read
 -0.4 ps hold instead of -156.8 ps, and is not in the flow yet
 (`runs/release-1.3.rst`); the placement margin is 0.6 ps over its floor; the input
-ports hold most of the remaining hold buffers, since the port's 0 ps
+ports hold 2,668 hold buffers, since the port's 0 ps
 minimum delay from the registers' mean arrival leaves a port buffer and its
 wire about 30 ps short at FF (`runs/r16.rst`); the leaf means spread by
 60 ps at SS after the tree, from the tree's upper branches, which were not
