@@ -668,9 +668,9 @@ except that the waits stated under Cost and order of commands make a quad
 contended. With LANES = 16 a tested quad writes the banks two cycles after
 it starts, and no tested quad starts in that cycle: one that would waits a
 cycle and is contended. A quad is also contended when, at its acceptance,
-the unit still holds an earlier quad that res_out_ready low or a wait under
-Cost and order of commands held up, or an earlier quad that is contended in
-this way. An uncontended quad has a latency of 9 cycles with LANES = 16 and
+the unit still holds an earlier quad that res_out_ready low, a wait under
+Cost and order of commands or a wait for a write held up, or an earlier quad
+that is contended in this way. An uncontended quad has a latency of 9 cycles with LANES = 16 and
 10 with LANES = 8, against the specification's limit of 12.
 
 The testbench's workload run prints two figures over a window of one

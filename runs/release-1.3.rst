@@ -150,6 +150,6 @@ DRC                    no judged marker (93,852 markers in 17 rules that stock b
 own checks             scan flush and capture (8 chains), four-state reset, LANES = 8
                        (12 runs), port reset skew (8 of 8), the hand-off views (10 of
                        10 read-back checks, func timing read back at +36.6 ps setup
-                       and +5.0 ps hold), stage margins and cell count pass;
+                       and +5.0 ps hold (estimate)), stage margins and cell count pass;
                        correlation and hold classes fail (above)
 =====================  =================================================================

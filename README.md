@@ -111,7 +111,7 @@ on their abstract powers.
 | Scan shift and flush | every chain | all 8 chains | release 1.3 |
 | Scan capture against the RTL | every chain | all 8 chains (9,510 flops mapped; two flops that Yosys made for the result buffer's read address are shifted but not compared, `runs/r15.rst`) | release 1.3 |
 | Port reset skew (design review row F2) | no port shows it | all 8 skewed releases pass (`make reset-skew`) | release 1.3 |
-| Hand-off views | build and read back | all views built, 10 of 10 read-back checks pass, func timing read back at +36.6 ps setup and +5.0 ps hold | release 1.3 |
+| Hand-off views | build and read back | all views built, 10 of 10 read-back checks pass, func timing read back at +36.6 ps setup and +5.0 ps hold (estimate) | release 1.3 |
 | Early sign-off on the placed database | passes | passes | CI |
 
 ## Building
