@@ -22,8 +22,11 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 
 # Global route
 # Overflow stops the stage. The failed database is kept for a look at the congestion map.
-# Both full routes assign layers by resistance as well (-resistance_aware), so that the
-# router's critical nets, the clock nets among them, go to the low-resistance upper layers.
+# Every route of the stage, full or incremental, assigns layers by resistance as well
+# (-resistance_aware), so that the router's critical nets, the clock nets among them, go to
+# the low-resistance upper layers, as the final route lays them, before any repair trusts the
+# estimate. An incremental route takes the flag afresh at each -start_incremental and
+# -end_incremental, and lays the nets that it reroutes without it otherwise.
 # Release 1.1 ended this stage at -6.1 ps setup on one lane net of 61 um that both of its
 # routes took 26 to 31 um round the banks' north ends, the last one mostly on M2 and M3
 # (28.5 fF, 72 ps of wire). From release 1.1's tree, the stage with both routes resistance
@@ -42,9 +45,9 @@ report_margins "after global route"
 
 # Electrical repair
 repair_design
-global_route -start_incremental
+global_route -start_incremental -congestion_iterations 100 -resistance_aware
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
+global_route -end_incremental -congestion_iterations 100 -resistance_aware -congestion_report_file $build/reports/5_1_congestion_design.rpt
 
 # Timing repair
 # The same margins as after the tree, but bounded, because every move reroutes its nets. A
@@ -87,7 +90,7 @@ report_margins "after second route"
 # 40 ps, 10 ps over the specification's stage margin after global route, since r9's extracted
 # setup read 29 ps below this route's estimate and a clean build of r14's flow ended the stage
 # at +31.0 ps. The changes are a few hundred cells, so the incremental route is short.
-global_route -start_incremental
+global_route -start_incremental -congestion_iterations 100 -resistance_aware
 repair_design
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_base
@@ -102,7 +105,7 @@ if {[catch {repair_timing -hold -setup_margin 40 -hold_margin 8 -max_buffer_perc
 }
 set_dont_use $dont_use
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_final.rpt
+global_route -end_incremental -congestion_iterations 100 -resistance_aware -congestion_report_file $build/reports/5_1_congestion_final.rpt
 estimate_parasitics -global_routing
 read_constraints
 report_margins "after repair"
