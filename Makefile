@@ -155,11 +155,13 @@ margins correlation final-targets: $(BUILD)/6_final.gds
 HOLD_STAGES = 4_cts 5_1_grt 5_3_eco 5_4_eco 6_final
 hold-classes: $(BUILD)/6_final.gds
 	mkdir -p $(BUILD)/reports
+	{ status=0; \
 	for stage in $(HOLD_STAGES); do \
 		BUILD_DIR=$(BUILD) HOLD_STAGE=$$stage $(OPENROAD) -no_init -exit flow/hold_classes.tcl \
-			> $(BUILD)/logs/hold_classes_$$stage.log 2>&1 || exit 1; \
+			> $(BUILD)/logs/hold_classes_$$stage.log 2>&1 || status=1; \
 		sed -n '/^hold buffers by class/,$$p' $(BUILD)/logs/hold_classes_$$stage.log; \
-	done | tee $(BUILD)/reports/hold_classes.txt
+		grep -E '^\[ERROR' $(BUILD)/logs/hold_classes_$$stage.log; \
+	done; exit $$status; } | tee $(BUILD)/reports/hold_classes.txt
 
 # The whole flow to GDS from a clean build, the hand-off views, the own checks, then the full sign-off. Every part
 # runs even when an earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record

@@ -246,9 +246,12 @@ which puts the ``wire signal`` or ``wire clock`` value on a Steiner tree of
 each net. The clock tree stage estimates its clock wires on M5 instead
 (``set_wire_rc -clock -layer M5``). Global route and its repair work on the
 global-route estimate, which puts each layer's value on the router's guides.
-Both full global routes assign layers by resistance as well
-(``-resistance_aware``), which puts the router's critical nets, the clock
-nets among them, on the low-resistance upper layers. From release 1.1's tree
+Every route of the stage, full or incremental, assigns layers by resistance
+as well (``-resistance_aware``), which puts the router's critical nets, the
+clock nets among them, on the low-resistance upper layers, so that no repair
+reads an estimate of nets laid lower than the final route lays them. An
+incremental route takes the flag afresh at ``-start_incremental`` and
+``-end_incremental``. From release 1.1's tree
 that took the stage from -6.1 to +26.3 ps setup at SS and from -27.4 to
 +8.0 ps hold at FF, with 494 hold buffers added instead of 1,430 (trial
 r16ra1, ``runs/r16.rst``).
@@ -304,8 +307,11 @@ by the path's endpoint (block output, SRAM input, scan-in pin), else register
 to register. The first table files a chain that the repair put after a gate
 under register even where that gate lies on a port path or feeds an SRAM
 pin; on release 1.1's final database it read 2,679 buffers between registers
-where the second reads 654 (``runs/r16.rst``). ``make signoff`` writes both
-to ``build/hiz_unit/reports/hold_classes.txt``.
+where the second reads 654 (``runs/r16.rst``). The aim is hundreds of hold
+buffers outside the port and SRAM classes, so the target fails on any
+database where the second table files 1,000 or more under shift path,
+register and none together. ``make signoff`` writes both tables to
+``build/hiz_unit/reports/hold_classes.txt``.
 
 Stage margins and correlation
 -----------------------------

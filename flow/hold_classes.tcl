@@ -1,4 +1,4 @@
-# Hold buffers and hold endpoints by class, on one stage's database (a report, not a check)
+# Hold buffers and hold endpoints by class, on one stage's database, and the check of their aim
 #
 # A hold buffer is a cell that a hold repair inserted: repair_timing names them hold<N>, and
 # the ECO's chains in front of the SRAM inputs are macro_hold<N>. Each buffer is followed
@@ -19,6 +19,10 @@
 # tree, the database's guides after global route, the extracted SPEF after routing): input
 # port for a path from a block input, else output port, SRAM input or shift path by the
 # path's endpoint, else register; none where no constrained hold path passes.
+#
+# The check: the aim is hundreds of hold buffers outside the port and SRAM classes, so the
+# script fails (FLW-86) when the second table files 1,000 or more under shift path, register
+# and none together.
 # Run as BUILD_DIR=<build> HOLD_STAGE=<database name> openroad -exit flow/hold_classes.tcl
 
 set ::clock_tree_built 1
@@ -295,4 +299,17 @@ puts "hold buffers by the worst hold path at FF through each chain ($parasitics;
 puts [format "%-12s %8s" class buffers]
 foreach class [concat $classes none] {
     puts [format "%-12s %8d" $class [expr {[dict exists $timed $class] ? [dict get $timed $class] : 0}]]
+}
+
+# Aim: hundreds outside the port and SRAM classes
+set outside 0
+foreach class {{shift path} register none} {
+    if {[dict exists $timed $class]} {
+        incr outside [dict get $timed $class]
+    }
+}
+set outside_limit 1000
+puts "outside the port and SRAM classes: $outside hold buffers (fails at $outside_limit)"
+if {$outside >= $outside_limit} {
+    utl::error FLW 86 "$outside hold buffers outside the port and SRAM classes on $::env(HOLD_STAGE), against the aim of hundreds"
 }

@@ -51,3 +51,19 @@ scratch tile_streamer without out_last's reset   ``XPROP FAIL tile_out_last is x
 
 Before tile_out_last was sampled, the scratch copy passed (``XPROP PASS 2000 core and 200 apb
 samples``).
+
+Hold buffer aim
+---------------
+
+``make hold-classes`` fails on any database where 1,000 or more hold buffers lie outside the
+port and SRAM classes by the worst hold path at FF through each chain (``FLW-86``). The
+script, in the commit that added the check, was run on release 1.3's final database (commit
+18a7fea, build A) as the bad input:
+
+==============================  ================================================================
+Input                           What the run printed
+==============================  ================================================================
+release 1.3, ``6_final``        ``outside the port and SRAM classes: 3732 hold buffers (fails at
+                                1000)``, ``[ERROR FLW-0086] 3732 hold buffers outside the port
+                                and SRAM classes on 6_final, against the aim of hundreds``
+==============================  ================================================================

@@ -125,7 +125,7 @@ on their abstract powers.
 | `make signoff` | the whole flow from a clean build, the hand-off views, the own checks (scan shift and capture, four-state reset, the testbench with LANES = 8, port reset skew, stage margins, correlation, cell count), the hold buffers by class, and `signoff run signoff/hiz_unit.toml` |
 | `make reset-skew` | the testbench on the RTL with each port reset synchronizer released one edge before and after the core's (row F2 of `doc/design_review.rst`) |
 | `make lanes8` | the testbench's twelve runs on a copy of the RTL with LANES = 8, in Verilator (`tests/lanes8/run.sh +test=schedule` runs the back-end schedule cases alone) |
-| `make hold-classes` | hold buffers by class after the tree, global route, both ECO rounds and the final stage, by their wiring and by the worst hold path through each chain |
+| `make hold-classes` | hold buffers by class after the tree, global route, both ECO rounds and the final stage, by their wiring and by the worst hold path through each chain; fails where 1,000 or more lie outside the port and SRAM classes |
 | `make model` | the Murphi models of the tile link and the summary pipeline |
 
 Every result goes under `build/hiz_unit`, which nothing in the repository
