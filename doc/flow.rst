@@ -323,7 +323,7 @@ and Correlation.
 
 .. list-table:: Stage margins (flow/checks/margins.tcl), setup at SS and hold at FF
    :header-rows: 1
-   :widths: 12 16 7 10 10 10 10 10 10 10
+   :widths: 12 16 7 9 9 9 9 9 9 9 9
 
    * - After
      - Estimate
@@ -335,6 +335,7 @@ and Correlation.
      - release 1.1
      - release 1.2
      - release 1.3
+     - release 1.4
    * - placement
      - placement, ideal clocks
      - 100 ps
@@ -344,6 +345,7 @@ and Correlation.
      - +100.8, -2.2 ps
      - +109.9, -2.8 ps
      - +109.9, -2.8 ps
+     - +100.6, -2.5 ps
      - +100.6, -2.5 ps
    * - clock tree
      - placement, propagated
@@ -355,6 +357,7 @@ and Correlation.
      - +75.2, +6.1 ps
      - +70.1, +7.1 ps
      - +73.6, +7.1 ps
+     - +73.6, +7.1 ps
    * - global route
      - global route
      - 30 ps
@@ -365,6 +368,7 @@ and Correlation.
      - -6.1, -27.4 ps
      - +56.3, +8.0 ps
      - +39.2, +8.0 ps
+     - +42.0, +7.9 ps
 
 The global-route margin is met from release 1.0 on, since the stage repairs
 again after its second full route. Up to release 1.0 the repairs after
@@ -410,6 +414,12 @@ route after the electrical repair read the tree 160 ps late on two nets, and
 the hold repair inserted about 3,800 buffers before the second route
 restored it (``runs/release-1.3.rst``).
 
+Release 1.4 meets all three margins from the same placed and tree databases,
+the global route one with +42.0 ps: with every route of that stage resistance
+aware, the estimate before its timing repair read +25.5 ps setup and -0.3 ps
+hold, and its hold repairs inserted 334 buffers (``runs/r18.rst``,
+``runs/release-1.4.rst``).
+
 On release 1.1 the estimate misses the target on 19 endpoints (mean error
 1.63%, worst +6.59%), result register inputs from res_out_ready read slow,
 which is the same class of short port path as before. On release 1.2 it
@@ -418,7 +428,12 @@ u_apb_registers/event_passed[3]); nine of the ten worst are result register
 inputs, read 6.5 to 7.0% slow, and the worst path of the block reads 55.6 ps
 on the estimate against 35.3 ps extracted. On release 1.3, with the kit's RC
 as a floor, it misses on 29 (mean error 1.37%, signed +0.75%, worst +7.60%
-at u_result_output/out_mask[2]), and the estimate reads slow on average.
+at u_result_output/out_mask[2]), and the estimate reads slow on average. On
+release 1.4 it misses on 76 (mean error 2.06%, signed +1.89%, worst +7.80%
+at u_tile_streamer/u_out_gate/u_icg_leaf21/ENA); the ten worst are enables of
+the tile streamer's clock gate copies, on nets of 13 to 16 pins laid mostly
+on M2 and M3, where the set-up takes the kit's M2 values, 19% over the fit in
+resistance and 16% in capacitance.
 
 On r14 the estimate misses the target on 20 endpoints (mean error 2.04%,
 worst +9.95% at tile_in_ready), all read slow, on paths from res_out_ready,

@@ -113,7 +113,8 @@ release 1.1's database the means are 271.9 ps at SS and 172.3 ps at FF for
 core_clk, and 70.9 ps and 42.5 ps for apb_clk, and on release 1.2's 245.8 ps
 and 149.5 ps for core_clk and 71.1 ps and 42.5 ps for apb_clk, and on
 release 1.3's 250.5 ps and 153.3 ps for core_clk and 70.9 ps and 42.5 ps for
-apb_clk, as their hand-off SDC heads give them. Release 1.2 routes its clock trunks on the
+apb_clk, and on release 1.4's 250.1 ps and 153.0 ps for core_clk and 70.8 ps
+and 42.5 ps for apb_clk, as their hand-off SDC heads give them. Release 1.2 routes its clock trunks on the
 upper layers, which took about 25 ps off core_clk's insertion at SS.
 The figures in parentheses are the earliest and latest rising arrival, as
 the Liberty models carry them in their clock-tree-path arcs. The port budgets below count
@@ -316,7 +317,8 @@ and the macros' own Liberty power), and draws 116 mA. Eight copies take
 about 0.65 W. From the 16 points above r14's database drops 2.26% (15.8 mV)
 at its worst, so the block uses three quarters of the 3% limit. Release
 1.1's sign-off reads 81.5 mW and the same 2.26% drop, release 1.2's 81.3 mW
-and 2.26%, and release 1.3's 81.5 mW and 2.29%.
+and 2.26%, release 1.3's 81.5 mW and 2.29%, and release 1.4's 81.2 mW and
+2.28%.
 
 
 Hand-off views
@@ -363,7 +365,8 @@ hand-off netlist, SPEF and func SDC gives a worst setup slack of +19.6 ps at
 SS and a worst hold slack of +5.0 ps at FF, the figures of that run's
 sign-off. On release 1.1's every read-back passes too, at +8.7 ps setup at
 SS and +5.6 ps hold at FF, on release 1.2's at +35.3 ps setup at SS and
-+5.1 ps hold at FF, and on release 1.3's at +36.6 ps and +5.0 ps. The
++5.1 ps hold at FF, on release 1.3's at +36.6 ps and +5.0 ps, and on
+release 1.4's at +38.8 ps and +4.0 ps. The
 release figures are estimates, since their worst paths start or end at a
 depth bank, whose timing views are typical only. Not yet tried are a chip placement with the abstract, a flat timing run of the
 block inside a chip against its models, and a GDS merge with real macro

@@ -39,3 +39,5 @@ r16ra1,seventh RTL (release 1.1's tree; both full global routes resistance aware
 release-1.2,seventh RTL (85508cb; build A: make signoff from a clean checkout; build B at another path reads the same),final 6_final and sign-off (SIGNOFF PASS; see runs/release-1.2.rst),35.3,0,5.1,0,0,7159.0,56,39123,49477,276,not run
 r17,eighth RTL (41bdefe; back-end schedule and the kit's RC as a floor; runs/r17.rst),final 6_final and sign-off (SIGNOFF FAIL on record; scan capture failed),34.8,0,5.2,0,0,7164.3,56,39083,49668,289,not run
 release-1.3,ninth RTL (18a7fea; build A: make signoff from a clean checkout; build B at another path),final 6_final and sign-off (SIGNOFF PASS; see runs/release-1.3.rst),36.6,0,5.0,0,0,7423.1,57,39278,53091,1270,not run
+r18,ninth RTL (release 1.3's tree database; global route stage with resistance-aware incremental routes; runs/r18.rst),global route 5_1_grt (trial r18a),42.0,0,7.9,0,,,,,49520,190,not run
+release-1.4,ninth RTL (affeb86; build A: make signoff from a clean checkout; build B at another path),final 6_final and sign-off (SIGNOFF PASS; see runs/release-1.4.rst),38.8,0,4.0,0,0,7173.0,56,39278,49640,190,not run
