@@ -409,16 +409,10 @@ the stage's repair, aiming at 70 ps, left at its aim.
 Release 1.3 meets all three margins with the kit's RC as a floor of the
 set-up, the placement one by 0.6 ps. The global route margin fell to +39.2
 ps, since the estimate now puts the kit's higher resistance and capacitance
-on M2 and M6 (``runs/r17.rst``). In its global route stage the incremental
-route after the electrical repair read the tree 160 ps late on two nets, and
-the hold repair inserted about 3,800 buffers before the second route
-restored it (``runs/release-1.3.rst``).
+on M2 and M6 (``runs/r17.rst``).
 
-Release 1.4 meets all three margins from the same placed and tree databases,
-the global route one with +42.0 ps: with every route of that stage resistance
-aware, the estimate before its timing repair read +25.5 ps setup and -0.3 ps
-hold, and its hold repairs inserted 334 buffers (``runs/r18.rst``,
-``runs/release-1.4.rst``).
+Release 1.4 meets all three margins from release 1.3's placed and tree
+databases, the global route one with +42.0 ps (``runs/release-1.4.rst``).
 
 On release 1.1 the estimate misses the target on 19 endpoints (mean error
 1.63%, worst +6.59%), result register inputs from res_out_ready read slow,
