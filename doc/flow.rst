@@ -424,10 +424,14 @@ on the estimate against 35.3 ps extracted. On release 1.3, with the kit's RC
 as a floor, it misses on 29 (mean error 1.37%, signed +0.75%, worst +7.60%
 at u_result_output/out_mask[2]), and the estimate reads slow on average. On
 release 1.4 it misses on 76 (mean error 2.06%, signed +1.89%, worst +7.80%
-at u_tile_streamer/u_out_gate/u_icg_leaf21/ENA); the ten worst are enables of
-the tile streamer's clock gate copies, on nets of 13 to 16 pins laid mostly
-on M2 and M3, where the set-up takes the kit's M2 values, 19% over the fit in
-resistance and 16% in capacitance.
+at u_tile_streamer/u_out_gate/u_icg_leaf21/ENA). 65 of the 76 are paths from
+input ports (tile_out_ready 50, res_out_ready 10, tile_in_valid 5), where a
+per-layer table cannot follow the port net's coupling: on the ten worst the
+estimate reads tile_out_ready at 6.04 fF of wire against 3.66 fF extracted,
+which puts 10.0 ps of the 11.7 ps error in that net and its BUFx2 input
+buffer. The other 11 are u_summary_range1 write data from
+u_tile_streamer/in_valid (net u_summary_store/net5488, 7.5 ps slow)
+(``runs/release-1.4_correlation.txt``).
 
 On r14 the estimate misses the target on 20 endpoints (mean error 2.04%,
 worst +9.95% at tile_in_ready), all read slow, on paths from res_out_ready,

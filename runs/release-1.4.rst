@@ -87,13 +87,27 @@ Correlation
 76 of the 500 worst endpoints are over 5% between the global-route estimate and extraction,
 with a mean error of 2.06% (signed +1.89%), and the worst, +7.80%, at
 u_tile_streamer/u_out_gate/u_icg_leaf21/ENA (estimated 162.4 ps of data path, extracted
-150.7 ps). The ten worst are all enables of the tile streamer's clock gate copies, read 7.1 to
-7.8% slow. Their nets fan out to 13 to 16 pins and run mostly on M2 and M3 (22 to 35 um of M2
-each, read from the final DEF for the nets into u_out_gate/u_icg_leaf21, u_icg_leaf17 and
-u_skid_gate/u_icg_leaf19), and on M2 the set-up takes the kit's 46.2 ohm/um and 0.185 fF/um,
-19% and 16% over the table fitted to extraction. With fewer hold buffer chains, whose short
-nets the estimate read both ways in release 1.3, these long M2 nets now make up more of the
-500 worst endpoints. It stands in ``signoff/pending``.
+150.7 ps). ``runs/correlation_steps.tcl`` times each step of the 76 paths both ways, with the
+check's paths, arcs, parasitics and derates (``runs/release-1.4_correlation.txt``; the same
+script on release 1.3: ``runs/release-1.3_correlation.txt``):
+
+- 65 of the 76 start at input ports: tile_out_ready 50, res_out_ready 10, tile_in_valid 5.
+  The estimate puts more wire on each port net than extraction finds: 6.04 against 3.66 fF on
+  tile_out_ready, 6.50 against 4.37 fF on res_out_ready, 2.90 against 1.67 fF on
+  tile_in_valid. On the ten worst, all from tile_out_ready, the port net reads 20.2 ps against
+  13.4 ps and its input buffer input1134, a BUFx2, 33.0 against 29.8 ps: 10.0 ps of the 11.7 ps
+  error.
+- The other 11 run from u_tile_streamer/in_valid to u_summary_range1's write data: net
+  u_summary_store/net5488 reads 7.5 ps slow, and the BUFx2 and NAND2x2 after it 4.4 and
+  9.4 ps.
+- In release 1.3 tile_out_ready started 69 of the 500 paths, none over 5% (worst 3.60%). Its
+  net had the same estimate, 6.04 fF, and extracted 5.91 fF, 3.51 fF of it coupling to
+  tile_out_valid (``runs/spef_coupling.py``), whose route no longer runs beside it; input1134 was a
+  BUFx12f. Release 1.3's 29 misses all start at res_out_ready.
+
+So the miss is the class of short paths from the ports whose port net's coupling a per-layer
+table cannot follow (``runs/correlation.rst``), now on more endpoints after a changed route
+and input buffer. It stands in ``signoff/pending``.
 
 Figures
 -------

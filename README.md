@@ -21,8 +21,9 @@ reads **SIGNOFF PASS**, 28 checks passed, with setup +38.8 ps at SS and hold
 +4.0 ps at FF. Both are estimates: the worst setup path starts at a depth
 bank, and the paths into the banks, which are timed on the banks'
 typical-only views, bound the hold figure too. All three stage margins are
-met, the placement margin by 0.6 ps. `make signoff` ends with an error,
-because one own check fails: the correlation (below). `make hold-classes`
+met, the placement margin by 0.6 ps. The block is not signed off, because
+one of its own checks, the correlation, fails (below), and `make signoff`
+ends with an error. `make hold-classes`
 passes, with 619 hold buffers outside the port and SRAM classes.
 A second clean build of the same commit at another path read the same
 figures at every stage and gave the same netlist, placed and tree
@@ -42,9 +43,9 @@ Open, with its figure in `signoff/pending`:
 
 - correlation: 76 of the 500 worst endpoints are over 5% (mean error 2.06%,
   signed +1.89%, worst +7.80% at a clock gate enable in the tile
-  streamer). The estimate reads slow on long nets laid on M2, where the RC
-  set-up takes the kit's value, which it never goes below, and so can no
-  longer be lowered to follow extraction.
+  streamer). The estimate reads slow on short paths from input ports,
+  chiefly tile_out_ready, whose port net's coupling to the wires beside it
+  a per-layer table cannot follow.
 
 Known weaknesses: the placement margin is 0.6 ps over its floor; the input
 ports hold 2,646 hold buffers, since the port's 0 ps
@@ -75,7 +76,7 @@ on their abstract powers.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, from one clean checkout | release 1.4 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, from one clean checkout (not signed off: correlation) | release 1.4 |
 | Repeatable build | the same result each time | two clean builds at two paths: same netlist, placed and tree databases, figures, final DEF, Verilog and layout (the databases from global route on differ as files, with the same instances, orientations, locations and nets in the global route database) | release 1.4 |
 | Clock, core | 1.0 GHz at SS | setup +38.8 ps at SS; hold +4.0 ps at FF (estimate) | release 1.4 |
 | Electrical | slew 320 ps | no pin over; worst 293.0 ps at SS, under the flow's 300 ps aim | release 1.4 |
